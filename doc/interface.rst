@@ -79,7 +79,7 @@ Descriptor format
      - Function
    * - [127:80]
      - destination MAC
-     - First octet in [127:120]. Bit 80 (the I/G bit of the first octet)
+     - First octet in [127:120]. Bit 120 (the I/G bit of the first octet)
        marks a group address. All ones is broadcast.
    * - [79:32]
      - source MAC
@@ -198,7 +198,8 @@ An access gets SLVERR when:
 - its address is not in the register map (this includes overflow entries at
   or above the overflow depth);
 - it is a write whose ``s_axi_wstrb`` is not 4'b1111;
-- the core is in reset or clearing its memories when the access is taken;
+- the core is in reset when the access is taken, or it is clearing its
+  memories and the access is not a read of ``STATUS`` or ``CAPABILITY``;
 - it is an upper-word write of a table entry that does not match the staged
   lower word (see `Table writes`_);
 - it is a write to a read-only register.
@@ -207,8 +208,9 @@ Register map
 ------------
 
 Addresses are byte addresses. Each port has a window of 16 KB at
-0x4000 * p, and the shared registers are in the window at 0x10000. Addresses
-outside the ranges below are unmapped.
+0x4000 * p, and the shared registers are in the window at 0x10000. The shared window
+runs from 0x10000 to 0x1FFFF. Addresses outside the ranges below are
+unmapped.
 
 .. list-table:: Per-port window (base 0x4000 * p)
    :header-rows: 1
@@ -332,7 +334,7 @@ You then write the upper word of the same entry, which commits the whole
 entry in one step and clears the staging register. A later lower-word write
 replaces the staged word. An upper-word write gets SLVERR and commits
 nothing if no lower word is staged or if the staged word belongs to another
-table or entry. A core reset empties the staging register, and an AXI reset
+table or entry. Such a refused write leaves the staged word in place. A core reset empties the staging register, and an AXI reset
 leaves it as it is. Writes to other registers leave it as it is.
 
 Reading either word of an entry reads the whole entry from its table and
@@ -437,8 +439,10 @@ Resets
 A core reset (``rst_n``) stops every port, empties the pipelines of both
 levels, clears every SRAM and flop table (256 cycles after the reset ends),
 empties the staging register and sets ``STATUS[0]``. While the core is in
-reset or clearing, every port holds ``descP_ready`` low, no result is
-produced, and every register access is answered with SLVERR. No port accepts
+reset or clearing, every port holds ``descP_ready`` low and no result is
+produced. Every register access is answered with SLVERR while the core is in
+reset, and every access but a read of ``STATUS`` or ``CAPABILITY`` while it is
+clearing. No port accepts
 a descriptor while the logic behind it is in reset. An AXI access under way
 when the core reset starts completes with SLVERR.
 

@@ -2,8 +2,11 @@
 
 package rpc_pkg;
 
+  // not every unit uses every constant
+  /* verilator lint_off UNUSEDPARAM */
+
   // sizing
-  localparam int OVERFLOW_DEPTH = 16;
+  localparam int OVERFLOW_DEPTH = 32;
   localparam int POOLS = 64;
   localparam int VLAN_ENTRIES = 64;
   localparam int MIRROR_RULES = 4;
@@ -28,5 +31,7 @@ package rpc_pkg;
   function automatic logic [9:0] mc_bin(input logic [47:0] mac);
     return mac[9:0] ^ mac[19:10] ^ mac[29:20] ^ mac[39:30] ^ {2'b00, mac[47:40]};
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

@@ -9,10 +9,15 @@ module ICGx1_ASAP7_75t_R (
 
   reg enable_latch;
 
+  // the enable latch is the cell's function
+  /* verilator lint_off LATCH */
+
   always @(CLK or ENA or SE) begin
     if (!CLK)
       enable_latch = ENA | SE;
   end
+
+  /* verilator lint_on LATCH */
 
   assign GCLK = CLK & enable_latch;
 
