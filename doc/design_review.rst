@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was checked against the requirements by working concrete cases
+through it, in normal operation, at its limits, under errors and mode changes,
+and against its budgets. Only faults shown by a failing case were kept. The
+plan was then fixed for each of them, and rows R1 to R9 give the result. The
+revised plan was checked again in the same way, which gave rows S1 to S5.
+
+The last column names the bench run or the sign-off run that shows the fault
+closed. The bench runs are those of the top-level testbench, and the model
+tests are those of the reference model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - One multicast group (33:33:00:00:00:01) on all four ports at full rate
+       asks one single-port bank for four rows every three cycles. The queues
+       fill, ``mc_stall`` slows each port to one descriptor every 4 to 4.3
+       cycles and results take 13 to 14 cycles. Three ports at phases 0, 1
+       and 2 on one bank keep it busy in every cycle, so a forced table write
+       leaves a backlog that never drains.
+     - One bank read answers every waiting request for the same bin. Each bank
+       keeps the bin and row of its last read, cleared by a write to that bin,
+       and answers repeats from them. Only distinct bins of one bank can lower
+       the rate, and the plan states the rate and latency for that case. The
+       top buffers lookup results for the worst wait.
+     - Bench runs mc_group (in step and out of step, with table writes) and
+       mc_conflict
+   * - R2
+     - high
+     - After an odd number of accesses the request and acknowledge toggles are
+       both 1. A core reset alone clears the core's copy, so the core replays
+       the last write (an upper word could commit a half-reset staging pair)
+       and the AXI side sees a stray acknowledge. An AXI reset alone returns
+       the request to 0, which the core takes as a new request.
+     - Each domain passes its reset state to the other through a register.
+       Either reset resets both ends of each toggle pair, and a core in reset
+       wins over an acknowledge. An access handed over before an AXI reset
+       completes in the core and its response is dropped.
+     - Bench runs reset_core, reset_axi and reset_both, after an odd and an
+       even number of accesses, in each cycle of a transfer, with an access in
+       the first cycle after the reset
+   * - R3
+     - high
+     - The PDK's model of ``fakeram_256x64`` ORs a write into the old word.
+       The clear after reset writes zero over X and leaves X, and a MAC moved
+       from pool 5 to pool 2 is stored with pool 7. Every reset and table test
+       fails on RTL and netlists.
+     - The project has its own overwrite models of both macros, with the LEF's
+       pins, named as the macros' models.
+     - Bench runs registers and directed, and the four-state reset simulation
+       of ``rpc_top``
+   * - R4
+     - high
+     - No top area lay west of ``u_port0`` and ``u_port2``, so the 520 west
+       ports met partition pins without a top buffer. Sign-off needs a buffer
+       at each switching port, and one reached by a U-turn over the partition
+       costs about 227 ps against the top's 186 ps.
+     - A west strip of top rows about 3 um wide holds a buffer for each west
+       port. The die grows to about 430 by 178 um and the revision B strip to
+       about 25.8 um.
+     - Electrical checks of ``rpc_top`` at sign-off, and the floorplan check
+       of the west strip and its buffers
+   * - R5
+     - medium
+     - The multicast bin ran from the partition's E1 register through wire,
+       queue, arbiter and crossbar into its bank at E2. That took about 620 ps
+       of the top's 566 ps and broke the registered boundary.
+     - The bin is registered in the top at E2, captured by its bank at E3 and
+       its row registered at E4. The latency stays 8 cycles, and one cycle of
+       bank wait costs nothing.
+     - Placed timing of ``rpc_top`` at SS, with the worst multicast request
+       path in the run record
+   * - R6
+     - medium
+     - A unicast hit on pool 5, tagged with VLAN 100, of which pool 5 is not a
+       member while promiscuous pool 9 is. The vector is {9} but the primary
+       pool was 5, which does not receive the frame. Pruning and mirroring
+       gave the same fault.
+     - The unicast pool is the primary pool only if its bit is set in the
+       final vector, else the lowest pool of the vector is.
+     - Model tests and bench run directed (unicast pool removed by the VLAN
+       mask, removed by pruning, and joined by a mirror pool)
+   * - R7
+     - medium
+     - A commit rewrites overflow entry 3 from MAC A with pool 5 to MAC B with
+       pool 9 at the edge between a lookup's compare and its pool select, and
+       a frame for A goes to pool 9.
+     - The overflow compare registers the hit entry's pool and flags with its
+       hit, so each flop entry is read at one edge.
+     - Bench run overflow_commit, at every cycle offset around a lookup of the
+       entry
+   * - R8
+     - medium
+     - A core reset while software is idle empties every table. Later
+       accesses get OKAY and every frame is dropped, with no error seen. An
+       upper-word write after the clear commits half an entry.
+     - A tables-lost status bit is set by a core reset and cleared by
+       software, and an upper-word write with no staged lower word gets SLVERR
+       and commits nothing.
+     - Bench runs status and reset_core
+   * - R9
+     - medium
+     - ``rst_n`` is asserted in the cycle after one in which ``desc_ready`` is
+       high, with ``desc_valid`` high. ``desc_ready`` is still high at the
+       first edge where the intake is in reset, so the parser sees a handshake
+       and the descriptor is lost.
+     - ``desc_ready`` is reset one distribution stage ahead of the intake.
+     - Bench run reset_core, with the reset in each phase of the issue pattern
+       and an assertion that no handshake occurs during reset
+   * - S1
+     - high
+     - The top's drop analysis counted the top's own cells and macros only.
+       The current of the four partitions, each with 14 mW of macros and its
+       cells, was left out, so the top's 1.5% share was judged on too little
+       current.
+     - ``rpc_port`` stands in the top's power setting with its measured power
+       from its own sign-off run.
+     - IR drop of ``rpc_top`` at sign-off
+   * - S2
+     - high
+     - Lower word of filter entry 5 written as A, lower word of entry 9 as B,
+       then upper word of entry 5 as C. The staging register held B for entry
+       9, so entry 5 was committed as C with B.
+     - The upper word commits only if the staged word was written for the same
+       table and entry. Otherwise it gets SLVERR and nothing is committed.
+     - Model tests, bench runs registers and directed
+   * - S3
+     - high
+     - A bitmap write handed to the core just before an AXI reset waits 16
+       cycles for its bank. The AXI slave leaves reset first and takes the
+       next access, which is answered by the old access's acknowledge.
+     - After an AXI reset the ready outputs stay low until the core reports
+       that the old access has finished and its end of the toggle pair is
+       back at its reset value.
+     - Bench run reset_axi, with a bitmap write delayed by 16 cycles
+   * - S4
+     - medium
+     - The tables-lost bit lay in the AXI domain. An AXI reset after a core
+       reset cleared it, and software could no longer see that the tables
+       were empty.
+     - ``STATUS[0]`` lives in the core domain. A core reset sets it, writing 1
+       clears it, and an AXI reset leaves it as it is.
+     - Bench runs status, reset_axi and reset_both
+   * - S5
+     - medium
+     - The port budgets counted from the ideal clock at the pins. The
+       partition's clock insertion of up to 200 ps then came out of the 20%
+       kept for ``desc_ready``, and insertion was missing from the top's port
+       budgets.
+     - Budgets count from the mean clock arrival at the registers, and each
+       level has a maximum insertion delay (200 ps for ``rpc_port``, 350 ps
+       for ``rpc_top``).
+     - Placed timing of ``rpc_port`` at SS, and routed timing of ``rpc_top``
+       at SS and FF
