@@ -1,0 +1,23 @@
+# rpc_port power grid
+
+connect_supplies
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# M1 and M2 rails follow the rows, and M5 straps carry the supply to the
+# top, which joins them from M6, so they are the partition's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# SRAM supply pins
+# The macros have their VDD and VSS pins on M4 across their width, which the
+# M5 straps cross.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::macro_names \
+  -orient $macro_orientations -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen

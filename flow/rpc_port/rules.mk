@@ -1,0 +1,82 @@
+# rpc_port stages
+
+PORT_BUILD ?= $(BUILD)/rpc_port
+PORT_SDC ?= flow/constraints/rpc_port.sdc
+PORT_PERIOD := 943
+PORT_RTL := rtl/rpc_pkg.sv rtl/rpc_sram_256x64.sv rtl/rpc_sram_64x64_2p.sv \
+  rtl/rpc_clock_gate.sv rtl/rpc_port_intake.sv rtl/rpc_mac_hash.sv \
+  rtl/rpc_filter_way.sv rtl/rpc_overflow.sv rtl/rpc_vlan_match.sv \
+  rtl/rpc_port_tables.sv rtl/rpc_port_result.sv rtl/rpc_port.sv
+PORT_KEEP := g_way*.u_way.key
+PORT_SDC_FILES = $(PORT_SDC) $(wildcard $(dir $(PORT_SDC))rpc_port_budgets.sdc $(dir $(PORT_SDC))rpc_environment.sdc)
+PORT_FLOORPLAN ?= flow/rpc_port/floorplan.tcl
+PORT_SCRIPTS = flow/rpc_port/setup.tcl flow/rpc_port/pins.tcl flow/rpc_port/pdn.tcl $(PORT_FLOORPLAN)
+PORT_ENV = FLOW_RESULTS=$(PORT_BUILD) FLOW_SDC=$(PORT_SDC)
+
+.PHONY: synth-rpc_port floorplan-rpc_port ci-place-rpc_port place-rpc_port views-rpc_port
+synth-rpc_port: $(PORT_BUILD)/1_synth.v
+floorplan-rpc_port: $(PORT_BUILD)/2_floorplan.odb
+ci-place-rpc_port: $(PORT_BUILD)/3_1_global.odb
+place-rpc_port: $(PORT_BUILD)/3_place.odb views-rpc_port $(PORT_BUILD)/3_place.png
+
+# synthesis
+$(PORT_BUILD)/1_synth.stamp: FORCE
+	$(call stamp,$@,$(PORT_RTL) flow/synth.tcl flow/lib/platform.tcl,PERIOD=$(PORT_PERIOD) KEEP=$(PORT_KEEP))
+
+$(PORT_BUILD)/1_synth.v: $(PORT_BUILD)/1_synth.stamp
+	@mkdir -p $(PORT_BUILD)/logs
+	@echo "synth: rpc_port"
+	FLOW_TOP=rpc_port FLOW_RTL="$(PORT_RTL)" FLOW_KEEP="$(PORT_KEEP)" FLOW_PERIOD=$(PORT_PERIOD) FLOW_RESULTS=$(PORT_BUILD) \
+	  $(YOSYS) -c flow/synth.tcl -l $(PORT_BUILD)/logs/1_synth.log
+
+# floorplan, pins, taps and power grid
+$(PORT_BUILD)/2_floorplan.stamp: $(PORT_BUILD)/1_synth.v FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) $(PORT_SCRIPTS) $(FLOW_LIB),)
+
+$(PORT_BUILD)/2_floorplan.odb: $(PORT_BUILD)/2_floorplan.stamp
+	@echo "floorplan: rpc_port"
+	$(PORT_ENV) $(OPENROAD) $(PORT_FLOORPLAN) 2>&1 | tee $(PORT_BUILD)/logs/2_floorplan.log
+
+# scan swap, global placement and chain stitching
+$(PORT_BUILD)/3_1_global.stamp: $(PORT_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/global_place.tcl flow/rpc_port/regions.tcl flow/scan/scan.tcl $(FLOW_LIB),)
+
+$(PORT_BUILD)/3_1_global.odb: $(PORT_BUILD)/3_1_global.stamp
+	@echo "global placement: rpc_port"
+	$(PORT_ENV) $(OPENROAD) flow/rpc_port/global_place.tcl 2>&1 | tee $(PORT_BUILD)/logs/3_1_global.log
+
+# port buffers, repair and legalization
+$(PORT_BUILD)/3_place.stamp: $(PORT_BUILD)/3_1_global.odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/place.tcl $(FLOW_LIB),)
+
+$(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/3_place.stamp
+	@echo "placement: rpc_port"
+	$(PORT_ENV) $(OPENROAD) flow/rpc_port/place.tcl 2>&1 | tee $(PORT_BUILD)/logs/3_place.log
+
+# abstract and timing views of the placed partition
+PORT_VIEW_STAGE ?= 3_place
+PORT_VIEWS := $(foreach corner,ss ff tt,$(PORT_BUILD)/views/rpc_port_$(corner).lib)
+
+views-rpc_port: $(PORT_VIEWS)
+
+$(PORT_BUILD)/views.stamp: $(PORT_BUILD)/$(PORT_VIEW_STAGE).odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/views.tcl $(FLOW_LIB),STAGE=$(PORT_VIEW_STAGE))
+
+$(PORT_BUILD)/views/rpc_port_%.lib: $(PORT_BUILD)/views.stamp
+	@mkdir -p $(@D)
+	@echo "views: rpc_port $*"
+	$(PORT_ENV) FLOW_STAGE=$(PORT_VIEW_STAGE) FLOW_CORNER=$* $(OPENROAD) flow/rpc_port/views.tcl 2>&1 | tee $(PORT_BUILD)/logs/views_$*.log
+
+$(PORT_BUILD)/views/rpc_port.lef: $(PORT_BUILD)/views/rpc_port_tt.lib
+
+# layout picture of the placed partition
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+PORT_IMAGE_LEFS := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_LEF)/fakeram_256x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+
+$(PORT_BUILD)/3_place_image.stamp: $(PORT_BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$(PORT_BUILD)/3_place.def flow/lib/layout_image.py,)
+
+$(PORT_BUILD)/3_place.png: $(PORT_BUILD)/3_place_image.stamp
+	$(PYTHON_EXE) flow/lib/layout_image.py $(PORT_BUILD)/3_place.def $@ $(PORT_IMAGE_LEFS)
