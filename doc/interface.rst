@@ -417,8 +417,8 @@ formed (E5 to E7).
    * - Bitmap write and a lookup of that bin
      - The write takes a bank cycle that no lookup claims, or the next cycle
        after it has waited 16. It clears the bank's last-row register if that
-       holds the bin. A lookup served before the write sees the old row,
-       one served after it the new one.
+       holds the bin. A lookup served before the write or in the same
+       cycle sees the old row, one served after it the new one.
    * - Register access and a reset or the clear
      - Answered with SLVERR; nothing changes.
 
@@ -430,8 +430,12 @@ cannot take every request still in flight, the top holds that port's
 ``descP_ready`` low. With one multicast group on all ports, in step or not,
 every port keeps one descriptor every third cycle and every result leaves
 within 8 cycles. Distinct bins of one bank requested by several ports at once
-are served one a cycle, so each result waits for the requests ahead of it;
-the rate and latency in that case are given by the plan.
+are served one a cycle, so each result waits for the requests ahead of it.
+In the worst case, four ports on four distinct bins of one bank in step,
+each port accepts one descriptor every 4 cycles on average and every result
+leaves within 19 cycles of its accept. The bound allows for two requests of
+the same port ahead in its queue, three grants to other ports before each,
+and one forced table write.
 
 Resets
 ------
