@@ -241,33 +241,20 @@ already low at the first edge where the intake is in reset.
 
 You must hold each reset for at least its minimum length. The pipelines
 need only one edge, because each control register of a pipeline is reset at
-the first edge of its reset. The lengths come from the transfer between the
-clocks.
+the first edge of its reset, and the reset registers of the top and the
+partition delay a reset without shortening it. The lengths come from the
+transfer between the clocks, and each specified length is twice what the
+bridge needs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Part of the ``rst_n`` length
-     - ``clk`` cycles
-   * - The core register that passes the core's reset state to the AXI domain
-     - 1
-   * - The wait for the next ``axi_clk`` edge, which samples that state
-     - 2
-   * - The core's end of each toggle pair stays in reset one edge after the
-       AXI end is reset, so a stale request cannot pass for a new one
-     - 1
-   * - Total
-     - 4
-
-For ``axi_rst_n``, 1 cycle of ``axi_clk`` covers the register that passes the
-AXI reset state to the core, and 1 more keeps the AXI slave in reset after the
-core has seen that state, which gives 2 cycles of ``axi_clk``.
-
-**Open:** both derivations assume one register stage for each reset state that
-``rpc_reg_bridge`` passes between the domains. The stage counts of that unit
-are still to be entered here, and each extra stage adds its cycles to the
-lengths above.
+The bridge resets in one synchronous stage and holds its ready signal to the
+AXI side low for as long as the core reset lasts. Any two consecutive ``clk``
+edges include one ``axi_clk`` edge, so 2 cycles of ``clk`` let the AXI side
+see the core in reset and clear its end of the toggle pair before the core
+can take a request again. On the other side, 1 cycle of ``axi_clk`` holds the
+AXI reset state low for two ``clk`` edges, and one idle core edge brings the
+acknowledge back to its reset value. An access that is still in the core at
+that point keeps the AXI ready outputs low, as described below, so it does
+not lengthen the AXI reset.
 
 After an AXI reset the slave keeps ``s_axi_awready``, ``s_axi_wready`` and
 ``s_axi_arready`` low until the core reports that the access handed over before
@@ -354,9 +341,16 @@ the bank busy in every cycle, so each table write to it adds one cycle of wait
 that does not drain while the pattern lasts. Four ports ask for more than one
 bin a cycle, and the queues fill until ``mc_stall`` holds the ports back.
 
-**Open:** the queue depth, the sustained rate and the worst latency with four
-ports on distinct bins of one bank are set by ``rpc_mc_bitmap`` and are to be
-entered in this sentence.
+Each port has a request queue of 3 entries in front of the banks, and the
+top raises ``mc_stall`` when a port's queue count plus its input register
+reaches 2. A queue of 2 would already slow one group on all ports to 3.5
+cycles a descriptor, and a queue of 4 would lengthen the worst wait. With four
+ports on four distinct bins of one bank in step, each port then accepts one
+descriptor every 4 cycles on average. A request waits at most 12 cycles in
+that case (two of its own port's requests ahead, three grants to other ports
+before each, and one forced table write), so every result leaves within 19
+cycles of its accept. The lookup buffer of 4 entries and the row buffer of 3
+in each policy are sized from that wait.
 
 Floorplan
 ---------
