@@ -444,7 +444,13 @@ A core reset (``rst_n``) stops every port, empties the pipelines of both
 levels, clears every SRAM and flop table (256 cycles after the reset ends),
 empties the staging register and sets ``STATUS[0]``. While the core is in
 reset or clearing, every port holds ``descP_ready`` low and no result is
-produced. Every register access is answered with SLVERR while the core is in
+produced. The reset reaches the ports through registers: a port can still
+accept a descriptor at the first three edges at which ``rst_n`` is low, and
+``descP_ready`` is low from the fourth such edge until the clear ends. The
+logic behind the port enters reset at that fourth edge, so no descriptor is
+accepted while it is in reset. A descriptor accepted at one of those three
+edges gets no result, and a result still in flight when ``rst_n`` falls may
+be lost, but no result leaves wrong or out of order. Every register access is answered with SLVERR while the core is in
 reset, and every access but a read of ``STATUS`` or ``CAPABILITY`` while it is
 clearing. No port accepts
 a descriptor while the logic behind it is in reset. An AXI access under way

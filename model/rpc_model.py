@@ -1,6 +1,8 @@
 # Receive pool classifier reference model
 
+import re
 from dataclasses import dataclass
+from pathlib import Path
 
 OKAY = 0
 SLVERR = 2
@@ -11,7 +13,18 @@ FILTER_ENTRIES = 1024
 VLAN_ENTRIES = 64
 MC_BINS = 1024
 MIRROR_RULES = 4
-OVERFLOW_DEPTH = 16
+
+
+# take the overflow depth from the RTL package, where it is set once
+def package_overflow_depth():
+    package = Path(__file__).resolve().parents[1] / "rtl" / "rpc_pkg.sv"
+    match = re.search(r"localparam\s+int\s+OVERFLOW_DEPTH\s*=\s*(\d+)\s*;", package.read_text())
+    if match is None:
+        raise RuntimeError(f"no OVERFLOW_DEPTH in {package}")
+    return int(match.group(1))
+
+
+OVERFLOW_DEPTH = package_overflow_depth()
 OVERFLOW_DEPTH_RANGE = (8, 32)
 
 UNICAST = 0

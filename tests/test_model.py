@@ -393,7 +393,7 @@ def test_filter_entry_drops_top_byte(model):
 @pytest.mark.parametrize(
     "address",
     [
-        rpc.port_address(0, 0x2080),
+        rpc.port_address(0, 0x2000 + 8 * rpc.OVERFLOW_DEPTH),
         rpc.port_address(1, 0x2100),
         rpc.port_address(2, 0x2500),
         rpc.port_address(3, 0x3FFC),
@@ -439,7 +439,7 @@ def test_partial_strobe_refused(model, strobe):
 
 def test_capability_is_read_only(model):
     assert model.write(rpc.CAPABILITY_ADDRESS, 0) == SLVERR
-    assert model.read(rpc.CAPABILITY_ADDRESS) == (16, OKAY)
+    assert model.read(rpc.CAPABILITY_ADDRESS) == (rpc.OVERFLOW_DEPTH, OKAY)
 
 
 def test_status_after_core_reset_and_clear_by_software(model):
