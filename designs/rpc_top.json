@@ -69,7 +69,8 @@
       "+test=status",
       "+test=overflow_commit",
       "+test=registers",
-      "+test=directed"
+      "+test=directed",
+      "+test=mc_random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

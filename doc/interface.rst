@@ -456,7 +456,9 @@ clearing. No port accepts
 a descriptor while the logic behind it is in reset. An AXI access under way
 when the core reset starts completes with SLVERR.
 
-An AXI reset (``axi_rst_n``) resets the AXI4-Lite slave alone. Traffic,
+An AXI reset (``axi_rst_n``) resets the AXI4-Lite slave alone. From the first
+``axi_clk`` edge at which ``axi_rst_n`` is low, the slave drives its valid and
+ready outputs low. Traffic,
 tables and ``STATUS`` are untouched. An access that was handed to the core
 before the AXI reset completes there, and its response is dropped. After the
 AXI reset ends, the slave keeps ``s_axi_awready``, ``s_axi_wready`` and

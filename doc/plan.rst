@@ -227,7 +227,8 @@ transfer is replayed or acknowledged twice.
      - Stops every port, empties the pipelines of both levels, then clears
        every SRAM and flop table. Empties the staging register and sets
        ``STATUS[0]``. The AXI slave answers every access with SLVERR until the
-       clear ends.
+       clear ends, except reads of ``STATUS`` and ``CAPABILITY`` during the
+       clear.
      - 4 cycles of ``clk``
    * - ``axi_rst_n``
      - Resets the AXI4-Lite slave. Traffic, tables, the staging register and
@@ -235,9 +236,14 @@ transfer is replayed or acknowledged twice.
        completes there and its response is dropped.
      - 2 cycles of ``axi_clk``
 
-``rst_n`` enters one reset register in the top, which drives both levels.
-``desc_ready`` is reset one distribution stage ahead of the intake, so it is
-already low at the first edge where the intake is in reset.
+``rst_n`` enters one reset register in the top, which drives the top's core
+logic and the partitions' ``rst_n`` pins. Each partition registers it twice
+more. ``desc_ready`` is reset from the first of these, one distribution stage
+ahead of the intake, so it is already low at the first edge where the intake
+is in reset. A port can therefore still accept a descriptor at the first three
+edges of a core reset. ``axi_rst_n`` goes straight from its pin to the AXI4-Lite
+slave, so that the slave's valid outputs fall at the first edge of an AXI
+reset.
 
 You must hold each reset for at least its minimum length. The pipelines
 need only one edge, because each control register of a pipeline is reset at

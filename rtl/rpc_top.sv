@@ -82,7 +82,6 @@ module rpc_top (
 );
 
   logic                    core_rst_n;
-  logic                    axi_rst_n_q;
 
   logic [3:0]              desc_valid;
   logic [3:0]              desc_ready;
@@ -163,13 +162,11 @@ module rpc_top (
   logic                    xfer_error;
   logic [31:0]             xfer_rdata;
 
-  // register each reset once
+  // register the core reset once
+  // The AXI slave takes axi_rst_n straight from its pin, so that its valid
+  // outputs fall at the first edge of an AXI reset, as AXI4-Lite requires.
   always_ff @(posedge clk) begin
     core_rst_n <= rst_n;
-  end
-
-  always_ff @(posedge axi_clk) begin
-    axi_rst_n_q <= axi_rst_n;
   end
 
   // gather the west and east ports
@@ -421,7 +418,7 @@ module rpc_top (
   // serve the register port on axi_clk
   rpc_axil u_axil (
     .axi_clk       (axi_clk),
-    .axi_rst_n     (axi_rst_n_q),
+    .axi_rst_n     (axi_rst_n),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),
