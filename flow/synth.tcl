@@ -13,7 +13,12 @@ set mapping_liberty [cell_liberty SS]
 foreach file $mapping_liberty {
   read_liberty -lib $file
 }
-foreach file [macro_liberty] {
+# A hardened block below this level comes in as a black box from its view.
+set blackbox_liberty {}
+if {[info exists ::env(FLOW_BLACKBOX_LIBERTY)]} {
+  set blackbox_liberty $::env(FLOW_BLACKBOX_LIBERTY)
+}
+foreach file [concat [macro_liberty] $blackbox_liberty] {
   read_liberty -lib $file
 }
 
@@ -27,7 +32,11 @@ hierarchy -check -top $top
 # beside a distant load, such as the key copy beside each SRAM way. FLOW_KEEP
 # names those registers.
 yosys proc
-foreach pattern $::env(FLOW_KEEP) {
+set keep_patterns {}
+if {[info exists ::env(FLOW_KEEP)]} {
+  set keep_patterns $::env(FLOW_KEEP)
+}
+foreach pattern $keep_patterns {
   setattr -set keep 1 w:$pattern %ci1 t:\$dff %i
 }
 
@@ -71,7 +80,7 @@ check -assert -mapped
 
 # report and write
 set stat_liberty {}
-foreach file [concat $mapping_liberty [macro_liberty]] {
+foreach file [concat $mapping_liberty [macro_liberty] $blackbox_liberty] {
   lappend stat_liberty -liberty $file
 }
 tee -q -o $reports/1_synth_stat.txt stat {*}$stat_liberty

@@ -34,3 +34,55 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's scan segments are swapped in and stitched by the flow after floorplan"
+
+# Reset ports: rst_n takes the west ports' 40% share, axi_rst_n the AXI budget
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "axi_rst_n"
+modes = ["func", "shift"]
+input_ns = [0.0, 0.850]
+
+# Scan ports hold still in functional mode and shift at 10 ns
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.189]
+output_ns = [0.0, 0.189]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Shift mode keeps the functional budgets of every other port
+[[timing.port]]
+name = "desc*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "res*"
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "htx_in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "htx_out_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.850]
+output_ns = [0.0, 0.850]

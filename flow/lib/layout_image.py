@@ -5,7 +5,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-MACROS = ("fakeram", "fakeregfile")
+MACROS = ("fakeram", "fakeregfile", "rpc_port")
 
 # layer, fill colour, dither pattern (0 solid, 1 hollow)
 STYLES = {

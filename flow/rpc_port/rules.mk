@@ -80,3 +80,8 @@ $(PORT_BUILD)/3_place_image.stamp: $(PORT_BUILD)/3_place.odb FORCE
 
 $(PORT_BUILD)/3_place.png: $(PORT_BUILD)/3_place_image.stamp
 	$(PYTHON_EXE) flow/lib/layout_image.py $(PORT_BUILD)/3_place.def $@ $(PORT_IMAGE_LEFS)
+
+# floorplan and scan targets of the placed partition
+.PHONY: check-floorplan-rpc_port
+check-floorplan-rpc_port: $(PORT_BUILD)/3_1_global.odb
+	python3 scripts/check_floorplan.py rpc_port --database $<

@@ -1,0 +1,65 @@
+# rpc_top stages
+
+TOP_BUILD ?= $(BUILD)/rpc_top
+TOP_SDC ?= flow/constraints/rpc_top.sdc
+TOP_PERIOD := 943
+TOP_VIEWS ?= $(PORT_BUILD)/views
+TOP_SYNTH ?= flow/synth.tcl
+TOP_RTL := rtl/rpc_pkg.sv rtl/rpc_sram_256x64.sv rtl/rpc_sram_64x64_2p.sv \
+  rtl/rpc_clock_gate.sv rtl/rpc_htx_pipe.sv rtl/rpc_mc_queue.sv \
+  rtl/rpc_mc_arbiter.sv rtl/rpc_mc_bank.sv rtl/rpc_mc_bitmap.sv \
+  rtl/rpc_policy.sv rtl/rpc_pool_config.sv rtl/rpc_axil.sv \
+  rtl/rpc_reg_bridge.sv rtl/rpc_top.sv
+TOP_SDC_FILES = $(TOP_SDC) flow/constraints/rpc_top_budgets.sdc flow/constraints/rpc_environment.sdc
+TOP_PARTITION_VIEWS = $(TOP_VIEWS)/rpc_port.lef $(foreach corner,ss ff,$(TOP_VIEWS)/rpc_port_$(corner).lib)
+TOP_SETUP = flow/rpc_top/setup.tcl flow/rpc_top/views.tcl
+TOP_ENV = FLOW_RESULTS=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_VIEWS=$(TOP_VIEWS)
+
+.PHONY: synth-rpc_top floorplan-rpc_top place-rpc_top
+synth-rpc_top: $(TOP_BUILD)/1_synth.v
+floorplan-rpc_top: $(TOP_BUILD)/2_floorplan.odb
+place-rpc_top: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
+
+# synthesis, with the partition as its hardened block
+$(TOP_BUILD)/1_synth.stamp: $(TOP_VIEWS)/rpc_port_ss.lib FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_VIEWS)/rpc_port_ss.lib $(TOP_SYNTH) $(FLOW_LIB),PERIOD=$(TOP_PERIOD))
+
+$(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
+	@mkdir -p $(TOP_BUILD)/logs
+	@echo "synth: rpc_top"
+	FLOW_TOP=rpc_top FLOW_RTL="$(TOP_RTL)" FLOW_PERIOD=$(TOP_PERIOD) FLOW_RESULTS=$(TOP_BUILD) \
+	  FLOW_BLACKBOX_LIBERTY="$(TOP_VIEWS)/rpc_port_ss.lib" \
+	  $(YOSYS) -c $(TOP_SYNTH) -l $(TOP_BUILD)/logs/1_synth.log
+
+# floorplan, pins, taps and power grid
+$(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_PARTITION_VIEWS) FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/floorplan.tcl flow/rpc_top/pins.tcl flow/rpc_top/pdn.tcl $(FLOW_LIB),)
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
+	@echo "floorplan: rpc_top"
+	$(TOP_ENV) $(OPENROAD) flow/rpc_top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_floorplan.log
+
+# scan swap, global placement and chain stitching
+$(TOP_BUILD)/3_1_global.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/global_place.tcl flow/rpc_top/scan.tcl flow/scan/scan.tcl $(FLOW_LIB),)
+
+$(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/3_1_global.stamp
+	@echo "global placement: rpc_top"
+	$(TOP_ENV) $(OPENROAD) flow/rpc_top/global_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_1_global.log
+
+# port buffers, repair and legalization
+$(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/3_1_global.odb FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/place.tcl $(FLOW_LIB),)
+
+$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
+	@echo "placement: rpc_top"
+	$(TOP_ENV) $(OPENROAD) flow/rpc_top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place.log
+
+# layout picture of the placed top
+$(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/lib/layout_image.py
+	$(PYTHON_EXE) flow/lib/layout_image.py $(TOP_BUILD)/3_place.def $@ $(PORT_IMAGE_LEFS) $(abspath $(TOP_VIEWS)/rpc_port.lef)
+
+# floorplan and scan targets of the placed top
+.PHONY: check-floorplan-rpc_top
+check-floorplan-rpc_top: $(TOP_BUILD)/3_place.odb
+	python3 scripts/check_floorplan.py rpc_top --database $<

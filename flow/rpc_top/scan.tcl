@@ -1,0 +1,120 @@
+# rpc_top scan chains
+
+# Return the port at the root of a clock net, through clock gates.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm CLK] getNet]
+  }
+  return ""
+}
+
+# Link the flops of one segment from a start net, in the order given, and
+# return the net of the last QN.
+proc link_segment {start flops} {
+  set previous $start
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+    $si connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create [block] "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+  return $previous
+}
+
+# Order flops in a serpentine: north through the west half, south through
+# the east half.
+proc serpentine {entries} {
+  set half [expr {[llength $entries] / 2}]
+  set order {}
+  foreach entry [concat \
+      [lsort -real -increasing -index 2 [lrange $entries 0 [expr {$half - 1}]]] \
+      [lsort -real -decreasing -index 2 [lrange $entries $half end]]] {
+    lappend order [lindex $entry 0]
+  }
+  return $order
+}
+
+# Stitch the top's own chains by location. Chain k (0 to 7) runs from
+# scan_in[k] through a segment of core flops into chain k of u_port0, on
+# through u_port1 to u_port3, and leaves u_port3 at scan_out[k]. Chain 8
+# holds the axi_clk flops alone, so that every chain has one clock.
+proc stitch_top_chains {chains partitions} {
+  set core_chains [expr {$chains - 1}]
+  set core {}
+  set axi {}
+  foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set entry [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    switch [clock_root [[$inst findITerm CLK] getNet]] {
+      clk {lappend core $entry}
+      axi_clk {lappend axi $entry}
+      default {error "scan: [$inst getName] has no clock from a port"}
+    }
+  }
+
+  # core chains through the partitions
+  set core [lsort -real -index 1 $core]
+  set total [llength $core]
+  set first_partition [[block] findInst [lindex $partitions 0]]
+  set last_partition [[block] findInst [lindex $partitions end]]
+  for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set column [lrange $core [expr {$chain * $total / $core_chains}] [expr {($chain + 1) * $total / $core_chains - 1}]]
+    set input [[block] findBTerm "scan_in\[$chain\]"]
+    set partition_input [$first_partition findITerm "scan_in\[$chain\]"]
+    $partition_input disconnect
+    set segment_end [link_segment [$input getNet] [serpentine $column]]
+    $partition_input connect $segment_end
+
+    set output [[block] findBTerm "scan_out\[$chain\]"]
+    set tied [$output getNet]
+    $output disconnect
+    set partition_output [$last_partition findITerm "scan_out\[$chain\]"]
+    if {[$partition_output getNet] eq "NULL"} {
+      $partition_output connect [odb::dbNet_create [block] "scan_out_$chain"]
+    }
+    $output connect [$partition_output getNet]
+    if {$tied ne "NULL"} {
+      remove_dangling_tie $tied
+    }
+    puts "scan: chain $chain holds [llength $column] top flops, then [join $partitions { }]"
+  }
+
+  # chain of the axi_clk flops
+  set input [[block] findBTerm "scan_in\[$core_chains\]"]
+  set start [$input getNet]
+  if {$start eq "NULL"} {
+    set start [odb::dbNet_create [block] "scan_in\[$core_chains\]"]
+    $input connect $start
+  }
+  set axi [lsort -real -index 1 $axi]
+  set segment_end [link_segment $start [serpentine $axi]]
+  set output [[block] findBTerm "scan_out\[$core_chains\]"]
+  set tied [$output getNet]
+  $output disconnect
+  $output connect $segment_end
+  if {$tied ne "NULL"} {
+    remove_dangling_tie $tied
+  }
+  puts "scan: chain $core_chains holds [llength $axi] axi_clk flops"
+}
