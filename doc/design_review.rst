@@ -133,7 +133,7 @@ tests are those of the reference model.
        9, so entry 5 was committed as C with B.
      - The upper word commits only if the staged word was written for the same
        table and entry. Otherwise it gets SLVERR and nothing is committed.
-     - Model tests, bench runs registers and directed
+     - Model tests, bench run status
    * - S3
      - high
      - A bitmap write handed to the core just before an AXI reset waits 16
@@ -157,8 +157,10 @@ tests are those of the reference model.
        partition's clock insertion of up to 200 ps then came out of the 20%
        kept for ``desc_ready``, and insertion was missing from the top's port
        budgets.
-     - Budgets count from the mean clock arrival at the registers, and each
-       level has a maximum insertion delay (200 ps for ``rpc_port``, 350 ps
-       for ``rpc_top``).
-     - Placed timing of ``rpc_port`` at SS, and routed timing of ``rpc_top``
-       at SS and FF
+     - Budgets count from the mean clock arrival at the registers. The
+       partition keeps 189 ps beyond its own clock arrival for
+       ``desc_ready``, and the top's tree balances each partition's clock pin
+       against the insertion in its view. Each level has a cap on insertion
+       (200 ps for ``rpc_port``, 350 ps for ``rpc_top``).
+     - Placed timing of both levels at SS; routed timing of ``rpc_top`` at SS
+       and FF with the partitions' final views

@@ -31,7 +31,7 @@ Clocks
 The two clocks are synchronous, and the block times every transfer between
 them by STA. You must therefore deliver both to the block's ports from one
 source, with aligned rising edges and the same arrival. The insertion inside
-the block is at most 350 ps at SS, and the Liberty views give its value for
+the block is planned at most 350 ps at SS, and the Liberty views give its value for
 each corner. In scan shift both clocks run at 10 ns.
 
 Resets

@@ -498,9 +498,10 @@ Budgets
 
 Every port budget counts from the mean clock arrival at the registers of the
 level that owns the port, so it leaves the insertion delay out. The top's tree
-drives each partition's ``clk`` pin as it drives its own registers and does not
-make up the partition's insertion. A path at the top that starts at a partition
-register therefore starts up to 200 ps after one that starts at a top register.
+drives each partition's ``clk`` pin early by the insertion that the
+partition's view gives, so that the partition's registers and the top's
+registers see the same mean arrival. The insertion caps above keep that
+balance within reach of the tree.
 
 The partition keeps 40% of the period (377 ps) for each path between a
 boundary register and its pin, and 20% (190 ps) between a ``desc_*`` pin and the
@@ -523,18 +524,19 @@ intake register. Its port delays are the rest of the period.
      - 190 ps
      - 943 - 190 = 753 ps
    * - ``desc_ready`` (out)
-     - 190 ps
-     - 943 - 190 = 753 ps
+     - 189 ps
+     - 943 - 189 = 754 ps
 
 The share of ``desc_ready`` is set by the longest path through the top, from
 the intake register of ``u_port1`` or ``u_port3`` to the west port. Of the
-943 ps, 380 ps are outside and 28 ps are uncertainty, which leaves 535 ps.
-The partition's insertion takes up to 200 ps, and the wire over the west
-partition on M6, through the channel buffer, the west strip and the port buffer
-takes an estimated 150 ps. That leaves 185 ps beyond the insertion, which the
-rule rounds to 20% of the period. The wire estimate is checked against the
-placed top.
+943 ps, 380 ps are outside and 28 ps are uncertainty, which leaves 535 ps. The
+partition keeps 189 ps (20%) beyond its own clock arrival. In the placed top
+the wire from ``u_port1`` and ``u_port3`` to their west ports, over the west
+partition on M6 and through the channel buffer, the west strip and the port
+buffer, took 254 to 278 ps. That leaves 68 ps for any difference between the
+partitions' register arrival and the top's mean arrival, which the top's tree
+must hold.
 
 On a registered path out of a partition, the top's wire and input register get
-943 - 28 - 200 - 377 = 338 ps in the worst case. On a path into a partition the
-later capture adds the partition's insertion to the top's 566 ps.
+943 - 28 - 377 = 538 ps, 57% of the period, and a path into a partition gets
+the top's 566 ps.

@@ -1,0 +1,70 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at
+the SS corner for setup and the FF corner for hold, in ps. Placement figures
+use ideal clocks. DRC and overflow are blank until a level is routed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Outcome
+   * - `r01 <r01_port_synth_depth16.rst>`_
+     - rpc_port
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,605 (mapped)
+     - 11,315 cells at OVERFLOW_DEPTH 16; depth set to 32
+   * - `r02 <r02_port_place.rst>`_
+     - rpc_port
+     - placement
+     - -8.9
+     - -17.4
+     - -0.1
+     -
+     -
+     - 2,543
+     - within 5% of the period
+   * - `r03 <r03_top_place.rst>`_
+     - rpc_top
+     - placement
+     - -1.7
+     - -2.2
+     - +0.6
+     -
+     -
+     - 4,977
+     - within 5% of the period, on pre-tree partition views
+   * - `r04 <r04_bench.rst>`_
+     - rpc_top
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_axi failed, AXI slave reset moved to its pin; 11 runs pass
+   * - `r05 <r05_mutants.rst>`_
+     - rpc_top
+     - mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - 25 of 30 mutants caught, coverage passed
