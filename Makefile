@@ -27,3 +27,33 @@ endef
 
 include flow/rpc_port/rules.mk
 -include flow/rpc_top/rules.mk
+
+# continuous integration, the README's test command
+# CI places the partition through legalization for its views, and takes the
+# top through its floorplan only; both levels' full runs belong to signoff.
+NPROC ?= 8
+CI_OUT = $(BUILD)/ci
+SIGNOFF := signoff run -j $(NPROC)
+
+.PHONY: ci ci-model ci-function ci-flow
+ci: ci-model ci-function ci-flow
+	@echo "ci: every step passed"
+
+ci-model:
+	@echo "ci: reference model tests"
+	python3 -m pytest -q tests
+
+ci-function:
+	@echo "ci: bench and mutants of both levels"
+	$(SIGNOFF) signoff/rpc_port.toml --only lock,design,bench,mutants --out $(CI_OUT)/rpc_port_function
+	$(SIGNOFF) signoff/rpc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/rpc_top_function
+
+ci-flow:
+	@echo "ci: partition through global placement, then legalized for its views"
+	$(MAKE) ci-place-rpc_port
+	$(MAKE) place-rpc_port check-floorplan-rpc_port PORT_VIEW_STAGE=3_place
+	$(SIGNOFF) signoff/rpc_port.toml --early $(PORT_BUILD)/3_1_global.odb --out $(CI_OUT)/rpc_port_early
+	@echo "ci: top through its floorplan"
+	$(MAKE) floorplan-rpc_top PORT_VIEW_STAGE=3_place
+	python3 scripts/check_floorplan.py rpc_top --floorplan --database $(TOP_BUILD)/2_floorplan.odb
+	$(SIGNOFF) signoff/rpc_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/rpc_top_early

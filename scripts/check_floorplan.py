@@ -291,7 +291,7 @@ def check_routing_layers(check, block, settings):
     check.result("routing layers", faults, f"{settings['min_routing_layer']} to {top_layer}, supply pins on {supply_layer}")
 
 
-def check_top_arrangement(check, block, settings):
+def check_top_arrangement(check, block, settings, placed):
     """The top's own targets: cluster, channels, banks, strips and pin order."""
     units = block.getDbUnitsPerMicron()
     die = block.getDieArea()
@@ -372,6 +372,11 @@ def check_top_arrangement(check, block, settings):
             if not cluster_east <= x <= strip_west:
                 faults.append(f"{bterm.getName()} at {x:.3f} um is not north-east of the cluster")
     check.result("pin order", faults, "desc0 to desc3 and res0 to res3 north to south, AXI north-east")
+
+    # The strips' buffers and registers exist only once cells are placed.
+    if not placed:
+        print(f"check_floorplan: {check.level}: west strip buffers and pass-through stages: left to the placed check")
+        return
 
     # west strip buffers (plan review R4)
     faults = []
@@ -516,6 +521,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed level to its floorplan and scan targets.")
     parser.add_argument("level", choices=["rpc_port", "rpc_top"])
     parser.add_argument("--database", type=Path, help="placed .odb or .def (default build/LEVEL/3_place.odb)")
+    parser.add_argument("--floorplan", action="store_true",
+                        help="the database is a floorplan: check only what the floorplan decides")
     args = parser.parse_args()
 
     database = args.database or ROOT / f"build/{args.level}/3_place.odb"
@@ -541,14 +548,19 @@ def main():
             print(f"check_floorplan: {args.level}: setup.tcl allows {' '.join(orientations)} for {master}")
             check.failures += 1
 
-    check_utilization(check, block, settings)
-    check_keepouts(check, block, halos)
+    placed = not args.floorplan
+    if placed:
+        check_utilization(check, block, settings)
+        check_keepouts(check, block, halos)
     check_orientations(check, block, allowed)
     check_pin_sides(check, block, settings)
     check_routing_layers(check, block, settings)
     if args.level == "rpc_top":
-        check_top_arrangement(check, block, settings)
-    check_scan(check, block, settings)
+        check_top_arrangement(check, block, settings, placed)
+    if placed:
+        check_scan(check, block, settings)
+    else:
+        print(f"check_floorplan: {args.level}: utilization, keep-outs and scan chains: left to the placed check")
 
     if check.failures:
         print(f"check_floorplan: {args.level}: {check.failures} checks failed")

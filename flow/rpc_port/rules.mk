@@ -83,5 +83,5 @@ $(PORT_BUILD)/3_place.png: $(PORT_BUILD)/3_place_image.stamp
 
 # floorplan and scan targets of the placed partition
 .PHONY: check-floorplan-rpc_port
-check-floorplan-rpc_port: $(PORT_BUILD)/3_1_global.odb
+check-floorplan-rpc_port: $(PORT_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py rpc_port --database $<
