@@ -22,7 +22,7 @@ figures below.
 
    ss   setup WNS     -8.9 ps TNS      -17.4 ps   hold WNS     12.0 ps
    ff   setup WNS     52.0 ps TNS        0.0 ps   hold WNS     -0.1 ps
-   cells standard       15122 (1781 taps), area 2542.5 um2, utilization 49.2%
+   cells 15122 and taps 1781, cell area 2542.5 um2, utilization 49.2%
    vt L 34.8%  R 58.3%  SL 6.8%
 
 Worst setup paths at SS:

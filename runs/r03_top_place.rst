@@ -14,7 +14,7 @@ two bank columns face each other across the crossbar.
 
    ss   setup WNS     -1.7 ps TNS       -2.2 ps   hold WNS     28.6 ps
    ff   setup WNS    302.4 ps TNS        0.0 ps   hold WNS      0.6 ps
-   cells standard       35640 (6456 taps), area 4976.6 um2
+   cells 35640 and taps 6456, cell area 4976.6 um2
    synthesis 37069 cells (24279 logic, 6734 buffers, 6019 flops) against the planned 16000
 
 Worst endpoints at SS: ``u_axil.xfer_rdata[19]_reg`` (-1.70),
