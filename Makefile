@@ -57,3 +57,8 @@ ci-flow:
 	$(MAKE) floorplan-rpc_top PORT_VIEW_STAGE=3_place
 	python3 scripts/check_floorplan.py rpc_top --floorplan --database $(TOP_BUILD)/2_floorplan.odb
 	$(SIGNOFF) signoff/rpc_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/rpc_top_early
+	@echo "ci: four-state simulation and the partition's scan shift"
+	$(MAKE) check-xprop
+	$(PYTHON_EXE) scripts/scan_shift.py rpc_port
+
+include flow/checks.mk
