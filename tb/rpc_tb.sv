@@ -71,6 +71,7 @@ module rpc_tb;
   localparam int PROFILE_MIX_ANY_BANK = 1;
   localparam int PROFILE_GROUP = 2;
   localparam int PROFILE_BANK = 3;
+  localparam int PROFILE_NEAR = 4;
 
   localparam logic [47:0] BROADCAST = 48'hffff_ffff_ffff;
   localparam logic [63:0] ENTRY_MASK = 64'h00ff_ffff_ffff_ffff;
@@ -961,6 +962,9 @@ module rpc_tb;
   logic [47:0] group_macs [PORTS][$];
   logic [47:0] all_groups [$];
   logic [47:0] bank_macs [PORTS][4];
+  logic [47:0] near_macs [$];
+  int near_count = 0;
+  int offer_percent [PORTS];
   logic [47:0] group_mac;
   logic [11:0] traffic_vids [PORTS][$];
   logic [5:0] hot_pools [$];
@@ -1015,6 +1019,17 @@ module rpc_tb;
     return mac;
   endfunction
 
+  // The lowest slice of the address enters the bin unchanged, so it can
+  // steer a random group address onto any bin.
+  function automatic logic [47:0] group_for_bin(logic [9:0] bin);
+    logic [47:0] mac;
+    do begin
+      mac = random_group();
+      mac[9:0] = mac[9:0] ^ bin_of(mac) ^ bin;
+    end while (mac == BROADCAST);
+    return mac;
+  endfunction
+
   function automatic logic [127:0] generate_descriptor(int port);
     logic [47:0] destination;
     logic [47:0] source;
@@ -1027,6 +1042,7 @@ module rpc_tb;
     case (profile[port])
       PROFILE_GROUP: destination = group_mac;
       PROFILE_BANK: destination = bank_macs[port][random_below(4)];
+      PROFILE_NEAR: destination = near_macs[random_below(near_count)];
       default: begin
         if (choice < 38 && unicast_macs[port].size() > 0)
           destination = unicast_macs[port][random_below(unicast_macs[port].size())];
@@ -1254,7 +1270,7 @@ module rpc_tb;
           desc_valid[p] <= 1'b1;
           desc_data[p] <= item.data;
           offered_probe[p] = item.probe;
-        end else if (auto_on[p] && cycle >= auto_from[p]) begin
+        end else if (auto_on[p] && cycle >= auto_from[p] && (offer_percent[p] >= 100 || random_below(100) < offer_percent[p])) begin
           desc_valid[p] <= 1'b1;
           desc_data[p] <= generate_descriptor(p);
           offered_probe[p] = -1;
@@ -1945,8 +1961,12 @@ module rpc_tb;
         index = random_below(32);
         value[index] = !value[index];
         reg_write(entry_address(T_FLAG, 0, flag), value[31:0]);
-      end else begin
+      end else if (choice < 95) begin
         read_entry(T_FILTER, port, random_below(FILTER_ENTRIES));
+      end else if (choice < 98) begin
+        read_entry(T_VLAN_POOLS, port, random_below(vlan_used[port] + 2));
+      end else begin
+        read_entry(random_below(2) == 1 ? T_OVERFLOW : T_VLAN_ID, port, random_below(depth));
       end
       writes++;
       wait_cycles(random_below(12));
@@ -2104,6 +2124,66 @@ module rpc_tb;
     note($sformatf("sixteen distinct bins of bank %0d", bank));
   endtask
 
+  // Program a base bin and the ten bins that differ from it in one bit.
+  task automatic setup_near_bins();
+    int base;
+    bit free;
+    do begin
+      base = random_below(BINS);
+      free = !bin_taken[base];
+      for (int i = 0; i < 10; i++)
+        free = free && !bin_taken[base ^ (1 << i)];
+    end while (!free);
+    near_macs.delete();
+    near_macs.push_back(group_for_bin(10'(base)));
+    for (int i = 0; i < 10; i++)
+      near_macs.push_back(group_for_bin(10'(base ^ (1 << i))));
+    foreach (near_macs[i]) begin
+      bin_taken[bin_of(near_macs[i])] = 1'b1;
+      write_entry(T_BITMAP, 0, int'(bin_of(near_macs[i])), random_pools(12));
+    end
+    note($sformatf("base bin %0d and its ten neighbours", base));
+  endtask
+
+  // Offer a pair of ports in step on the base bin and a bin one bit away,
+  // each way round. A lone request on a third bin of the bank comes first,
+  // which moves the bank's last row away from both and passes the
+  // round-robin turn to the first port of the pair.
+  task automatic near_bin_pairs();
+    logic [47:0] flush_mac;
+    logic [47:0] first_mac;
+    logic [47:0] second_mac;
+    longint start;
+    send_t item;
+    int cases;
+    flush_mac = group_for_bin(bin_of(near_macs[0]) ^ 10'h3);
+    item.probe = -1;
+    cases = 0;
+    for (int first = 0; first < PORTS; first++)
+      for (int second = 0; second < PORTS; second++) begin
+        if (second == first)
+          continue;
+        for (int bit_index = 0; bit_index < 10; bit_index++)
+          for (int swap = 0; swap < 2; swap++) begin
+            first_mac = swap == 0 ? near_macs[0] : near_macs[1 + bit_index];
+            second_mac = swap == 0 ? near_macs[1 + bit_index] : near_macs[0];
+            start = cycle + 2;
+            item.data = make_descriptor(flush_mac, random_unicast(1'b0), 1'b0, '0, 1'b0, '0);
+            item.release_at = start;
+            send_queue[(first + PORTS - 1) % PORTS].push_back(item);
+            item.data = make_descriptor(first_mac, random_unicast(1'b0), 1'b0, '0, 1'b0, '0);
+            item.release_at = start + 5;
+            send_queue[first].push_back(item);
+            item.data = make_descriptor(second_mac, random_unicast(1'b0), 1'b0, '0, 1'b0, '0);
+            send_queue[second].push_back(item);
+            wait_cycles(14);
+            cases++;
+          end
+      end
+    drain();
+    note($sformatf("%0d port pairs in step on bins one bit apart", cases));
+  endtask
+
   task automatic test_mc_conflict();
     int bank;
     longint end_cycle;
@@ -2121,6 +2201,18 @@ module rpc_tb;
     measure_on = 1'b0;
     print_intervals("mc_conflict four ports in step");
     check_intervals("mc_conflict four ports in step", CONFLICT_INTERVAL_BOUND, 1'b0);
+
+    // The worst case adds forced table writes to the same bank. Only the
+    // latency bound is checked, because each forced write takes a bank
+    // cycle from the lookups.
+    reset_measurement();
+    measure_on = 1'b1;
+    start_traffic(PROFILE_BANK, 0, 0, 0, 0);
+    end_cycle = cycle + 400;
+    bank_writes(bank, -1, end_cycle, 20);
+    drain();
+    measure_on = 1'b0;
+    print_intervals("mc_conflict four ports in step with table writes");
 
     // three ports in step keep the full rate
     reset_measurement();
@@ -2144,6 +2236,31 @@ module rpc_tb;
     measure_on = 1'b0;
     print_intervals("mc_conflict three ports at phases 0, 1, 2 with table writes");
     check_intervals("mc_conflict three ports with table writes", CONFLICT_INTERVAL_BOUND, 1'b0);
+
+    // bins one bit apart on four ports in step
+    setup_near_bins();
+    near_count = near_macs.size();
+    reset_measurement();
+    measure_on = 1'b1;
+    start_traffic(PROFILE_NEAR, 0, 0, 0, 0);
+    wait_cycles(300);
+    drain();
+    measure_on = 1'b0;
+    print_intervals("mc_conflict neighbouring bins in step");
+    check_intervals("mc_conflict neighbouring bins in step", CONFLICT_INTERVAL_BOUND, 1'b0);
+    near_bin_pairs();
+
+    // Offer sparsely on three bins of one bank, so that a port falls idle
+    // after a lookup while the other ports read the bin it last asked for.
+    near_count = 3;
+    for (int p = 0; p < port_count; p++)
+      offer_percent[p] = 30;
+    start_traffic(PROFILE_NEAR, 0, 1, 2, 0);
+    wait_cycles(900);
+    drain();
+    for (int p = 0; p < port_count; p++)
+      offer_percent[p] = 100;
+    note("sparse lookups on three bins of one bank");
   endtask
 
   task automatic check_tables_cleared(input string label);
@@ -2920,11 +3037,142 @@ module rpc_tb;
     held_responses(entry_address(T_FLAG, 0, 8), 32'h1234_0000);
     note("split channels and held responses");
 
+    entry_sweep();
+
     // traffic over the tables written here
     setup_tables(1'b0);
     start_traffic(PROFILE_MIX, 0, 1, 2, 0);
     wait_cycles(150);
     drain();
+  endtask
+
+  // Queue a lookup, offered as soon as the port can take it.
+  int lookups_queued = 0;
+
+  function automatic void queue_lookup(int port, logic [127:0] descriptor);
+    send_t item;
+    lookups_queued++;
+    item.data = descriptor;
+    item.release_at = cycle;
+    item.probe = -1;
+    send_queue[port].push_back(item);
+  endfunction
+
+  task automatic run_lookups(input string label);
+    while (send_queue[0].size() + send_queue[1].size() + send_queue[2].size() + send_queue[3].size() > 0)
+      @(posedge clk);
+    drain();
+    note($sformatf("%s: %0d lookups checked", label, lookups_queued));
+    lookups_queued = 0;
+  endtask
+
+  // Write every VLAN ID and overflow entry of every port, then the
+  // complement of each, read them all back, and look each valid one up
+  // with its own key and with every key one bit away.
+  task automatic entry_sweep();
+    logic [63:0] value;
+    logic [63:0] entry;
+    logic [47:0] mac;
+    logic [11:0] vid;
+    logic [7:0] set;
+    int index;
+
+    watchdog_limit = cycle + 200000;
+    write_flag(UC_PROMISC, '0);
+    write_flag(MC_PROMISC, '0);
+    write_flag(BC_ACCEPT, '1);
+    write_flag(UNTAGGED_ACCEPT, '1);
+    write_flag(VLAN_PROMISC, '0);
+    for (int rule = 0; rule < MIRROR_RULES; rule++)
+      reg_write(entry_address(T_MIRROR, 0, 4 * rule), 32'h0);
+    for (int p = 0; p < port_count; p++)
+      for (int i = 0; i < vlan_count; i++)
+        write_entry(T_VLAN_POOLS, p, i, random64());
+    note("flags open, mirrors off, every VLAN pool vector written");
+
+    // Passes 0 and 1 hold valid unicast entries, each bit once high and once
+    // low. Pass 2 holds invalid entries with the group bit set.
+    for (int pass = 0; pass < 3; pass++) begin
+      // Write the two tables in either order, so that the last entry
+      // written of each is followed by writes to the other.
+      for (int step = 0; step < 2; step++) begin
+        if ((step == 0) == (pass != 1)) begin
+          for (int p = 0; p < port_count; p++)
+            for (int i = 0; i < depth; i++) begin
+              value = pass == 1 ? ~shadow_get(make_key(T_OVERFLOW, p, i)) : random64();
+              value[54] = pass != 2;
+              value[40] = pass == 2;
+              write_entry(T_OVERFLOW, p, i, value);
+            end
+        end else begin
+          for (int p = 0; p < port_count; p++)
+            for (int i = 0; i < vlan_count; i++) begin
+              value = pass == 1 ? ~shadow_get(make_key(T_VLAN_ID, p, i)) : random64();
+              value[31] = pass != 2;
+              write_entry(T_VLAN_ID, p, i, {32'h0, value[31:0]});
+            end
+        end
+      end
+
+      // One address in nine sets of each way, at its own set and at each
+      // set that a one-bit change of the address selects.
+      if (pass == 0) begin
+        for (int p = 0; p < port_count; p++)
+          for (int way = 0; way < WAYS; way++) begin
+            mac = random_unicast(random_below(2) == 1);
+            set = set_of(mac);
+            value = mac_entry(mac, 6'(random_below(64)), 1'b1, random_below(2) == 1);
+            write_entry(T_FILTER, p, way * 256 + int'(set), value);
+            for (int bit_index = 0; bit_index < 8; bit_index++)
+              write_entry(T_FILTER, p, way * 256 + int'(set ^ (8'h1 << bit_index)), value);
+            queue_lookup(p, make_descriptor(mac, random_unicast(1'b0), 1'b0, '0, 1'b0, '0));
+            for (int bit_index = 0; bit_index < 48; bit_index++)
+              queue_lookup(p, make_descriptor(mac ^ (48'h1 << bit_index), random_unicast(1'b0), 1'b0, '0, 1'b0, '0));
+          end
+        run_lookups("filter ways, own address and every address one bit away");
+      end
+
+      for (int p = 0; p < port_count; p++) begin
+        for (int i = 0; i < vlan_count; i++)
+          read_entry(T_VLAN_ID, p, i);
+        for (int i = 0; i < depth; i++)
+          read_entry(T_OVERFLOW, p, i);
+      end
+      note($sformatf("pass %0d: every VLAN ID and overflow entry reads back", pass));
+
+      for (int p = 0; p < port_count; p++) begin
+        for (int i = 0; i < vlan_count; i++) begin
+          entry = shadow_get(make_key(T_VLAN_ID, p, i));
+          vid = entry[11:0];
+          queue_lookup(p, make_descriptor(BROADCAST, random_unicast(1'b0), 1'b1, vid, 1'b0, '0));
+          if (entry[31])
+            for (int bit_index = 0; bit_index < 12; bit_index++)
+              queue_lookup(p, make_descriptor(BROADCAST, random_unicast(1'b0), 1'b1, vid ^ (12'h1 << bit_index), 1'b0, '0));
+        end
+        for (int i = 0; i < depth; i++) begin
+          entry = shadow_get(make_key(T_OVERFLOW, p, i));
+          mac = entry[47:0];
+          mac[40] = 1'b0;
+          queue_lookup(p, make_descriptor(mac, random_unicast(1'b0), 1'b0, '0, 1'b0, '0));
+          if (entry[54])
+            for (int bit_index = 0; bit_index < 48; bit_index++)
+              queue_lookup(p, make_descriptor(mac ^ (48'h1 << bit_index), random_unicast(1'b0), 1'b0, '0, 1'b0, '0));
+        end
+      end
+      run_lookups($sformatf("pass %0d: VLAN IDs and overflow entries", pass));
+    end
+
+    // A filter and an overflow entry holding a group address match nothing,
+    // because the filter is consulted for unicast frames only.
+    for (int p = 0; p < port_count; p++) begin
+      mac = random_group();
+      index = 3 * 256 + int'(set_of(mac));
+      write_entry(T_FILTER, p, index, mac_entry(mac, 6'(random_below(64)), 1'b1, 1'b1));
+      write_entry(T_OVERFLOW, p, depth - 1, mac_entry(mac, 6'(random_below(64)), 1'b1, 1'b1));
+      queue_lookup(p, make_descriptor(mac, random_unicast(1'b0), 1'b0, '0, 1'b0, '0));
+      queue_lookup(p, make_descriptor(mac, random_unicast(1'b0), 1'b1, '0, 1'b0, '0));
+    end
+    run_lookups("group addresses in the filter and the overflow bucket");
   endtask
 
   // Offer a write and a read of the same register in one cycle.
@@ -3217,6 +3465,7 @@ module rpc_tb;
       auto_from[p] = 0;
       profile[p] = PROFILE_MIX;
       offered_probe[p] = -1;
+      offer_percent[p] = 100;
       last_accept[p] = -100;
       offer_broken[p] = 1'b1;
       accepted[p] = 0;
