@@ -44,9 +44,9 @@ ci-model:
 	python3 -m pytest -q tests
 
 ci-function:
-	@echo "ci: bench and mutants of both levels"
-	$(SIGNOFF) signoff/rpc_port.toml --only lock,design,bench,mutants --out $(CI_OUT)/rpc_port_function
-	$(SIGNOFF) signoff/rpc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/rpc_top_function
+	@echo "ci: bench, coverage and mutants of both levels"
+	$(SIGNOFF) signoff/rpc_port.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rpc_port_function
+	$(SIGNOFF) signoff/rpc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rpc_top_function
 
 ci-flow:
 	@echo "ci: partition through global placement, then legalized for its views"

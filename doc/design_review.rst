@@ -57,8 +57,9 @@ tests are those of the reference model.
        fails on RTL and netlists.
      - The project has its own overwrite models of both macros, with the LEF's
        pins, named as the macros' models.
-     - Bench runs registers and directed, and the four-state reset simulation
-       of ``rpc_top``
+     - Bench runs registers and directed, the sign-off fault that plants an
+       OR write in the model (the bench fails on it), and the four-state
+       reset simulation of ``rpc_top``
    * - R4
      - high
      - No top area lay west of ``u_port0`` and ``u_port2``, so the 520 west

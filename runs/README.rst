@@ -68,3 +68,13 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      -
      -
      - 25 of 30 mutants caught, coverage passed
+   * - `r06 <r06_mutants_sharpened.rst>`_
+     - both
+     - mutants, coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - rpc_top 29 of 30, rpc_port 30 of 30; coverage 99.7% and 100%

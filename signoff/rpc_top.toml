@@ -86,3 +86,8 @@ name = "s_axi_*"
 modes = ["shift"]
 input_ns = [0.0, 0.850]
 output_ns = [0.0, 0.850]
+
+# The kit's SRAM model ORs a write into the old word; the bench must see it
+[[fault]]
+patch = "tests/faults/or_write_model.patch"
+fails = "bench"

@@ -29,8 +29,8 @@ clocks. No level has been routed or signed off yet.
 | Outline | about 2.4:1 | 431.6 by 179.3 um (2.41:1) | r03 |
 | Channels between partitions | at most 12 um | 11.7 and 10.8 um | r03 |
 | SLVT share | at most 25% | 6.8% (`rpc_port`), 8.7% (`rpc_top`) placed | r02, r03 |
-| Mutants | 85% of 30, 70% of 20 in control | both levels pass | CI |
-| Coverage of lines and branches | 90% | passes on `rpc_top` | r05 |
+| Mutants | 85% of 30, 70% of 20 in control | `rpc_top` 29 of 30 and 20 of 20, `rpc_port` 30 of 30 and 16 of 20 | r06 |
+| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r06 |
 | Setup and hold, every mode and corner | no negative slack | not run (no clock tree yet) | |
 | Static IR drop | 1.5% a level | not run | |
 | DRC and LVS | clean | not run | |
