@@ -417,6 +417,12 @@ take about 2,440 um\ :sup:`2` and its four banks 2,809 um\ :sup:`2`. The
 north and south strips) is thus 44% full in revision B. The outline is
 re-derived from the first placement and fixed at RTL freeze.
 
+The first placement used a partition of 158.1 by 75.6 um and a die of 431.6
+by 179.3 um (2.41:1). The partition came out at 2,543 um\ :sup:`2` of placed
+cells, 49.2% of its core with taps and macros, because it holds fewer cells
+than estimated. The top holds 35,640 placed cells of 4,977 um\ :sup:`2`, about
+twice the estimate, most of them in the four policies.
+
 Revision B
 ----------
 
