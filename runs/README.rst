@@ -78,3 +78,23 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      -
      -
      - rpc_top 29 of 30, rpc_port 30 of 30; coverage 99.7% and 100%
+   * - `r08 <r08_top_clock_trees.rst>`_
+     - rpc_top
+     - clock tree
+     - +6.4
+     - 0
+     - +14.2
+     -
+     -
+     -
+     - development views of the partition; stage trees and delayed AXI tree kept
+   * - `r09 <r09_top_global_route.rst>`_
+     - rpc_top
+     - global route
+     - -65.5
+     - -460
+     - -54.7
+     - 0
+     -
+     -
+     - M6 reserve removed over the partitions; hold repair unfinished

@@ -63,3 +63,70 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/lib/layout_image.py
 .PHONY: check-floorplan-rpc_top
 check-floorplan-rpc_top: $(TOP_BUILD)/3_place.odb
 	python3 scripts/check_floorplan.py rpc_top --database $<
+
+# clock trees, repair and legalization
+TOP_BACKEND = flow/rpc_top/backend.tcl flow/rpc_top/clocks.tcl flow/rpc_top/reports.tcl
+
+.PHONY: cts-rpc_top
+cts-rpc_top: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/4_cts.stamp: $(TOP_BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/cts.tcl $(TOP_BACKEND) $(FLOW_LIB),)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_cts.stamp
+	@echo "clock trees: rpc_top"
+	$(TOP_ENV) $(OPENROAD) flow/rpc_top/cts.tcl 2>&1 | tee $(TOP_BUILD)/logs/4_cts.log
+
+# global route, repair and legalization
+.PHONY: route-rpc_top final-rpc_top signoff-rpc_top
+route-rpc_top: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/5_1_grt.stamp: $(TOP_BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/global_route.tcl $(TOP_BACKEND) $(FLOW_LIB),)
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.stamp
+	@echo "global route: rpc_top"
+	$(TOP_ENV) $(OPENROAD) flow/rpc_top/global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_grt.log
+
+# detailed route and fill
+$(TOP_BUILD)/5_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/route.tcl $(TOP_BACKEND) $(FLOW_LIB),)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
+	@echo "detailed route: rpc_top"
+	$(TOP_ENV) $(OPENROAD) flow/rpc_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
+
+# final database, DEF, netlist and timing
+final-rpc_top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
+
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/final.tcl $(TOP_BACKEND) $(FLOW_LIB),)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
+	@echo "final: rpc_top"
+	$(TOP_ENV) $(OPENROAD) flow/rpc_top/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
+
+$(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+
+# GDS of the top, with the partitions' own GDS and the platform's cells
+TOP_BLOCK_GDS ?= $(PORT_BUILD)/6_final.gds
+TOP_CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_STREAM_LEFS = $(PORT_IMAGE_LEFS) $(TOP_VIEWS)/rpc_port.lef
+
+$(TOP_BUILD)/6_final_gds.stamp: $(TOP_BUILD)/6_final.def $(TOP_BLOCK_GDS) FORCE
+	$(call stamp,$@,$(TOP_BUILD)/6_final.def $(TOP_BLOCK_GDS) $(TOP_VIEWS)/rpc_port.lef flow/rpc_top/stream.py,)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.stamp
+	@echo "stream: rpc_top"
+	klayout -zz -r flow/rpc_top/stream.py -rd tech_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lefs="$(TOP_STREAM_LEFS)" -rd in_def=$(TOP_BUILD)/6_final.def -rd design=rpc_top \
+	  -rd cell_gds="$(TOP_CELL_GDS)" -rd block_gds="$(TOP_BLOCK_GDS)" -rd allow_empty='fake.*' \
+	  -rd out_file=$@ 2>&1 | tee $(TOP_BUILD)/logs/6_final_gds.log
+
+# layout picture of the routed top
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/lib/layout_image.py
+	$(PYTHON_EXE) flow/lib/layout_image.py $(TOP_BUILD)/6_final.def $@ $(PORT_IMAGE_LEFS) $(abspath $(TOP_VIEWS)/rpc_port.lef)
+
+# sign-off of the top, which reads the partition's own run
+signoff-rpc_top: $(TOP_BUILD)/6_final.gds
+	signoff run signoff/rpc_top.toml -j 6 --out $(BUILD)/signoff/rpc_top

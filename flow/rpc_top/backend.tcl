@@ -1,0 +1,64 @@
+# rpc_top back-end settings
+
+# threads
+# FLOW_THREADS lowers the thread count while another level routes on the
+# same machine.
+proc set_top_threads {} {
+  if {[info exists ::env(FLOW_THREADS)]} {
+    set_thread_count $::env(FLOW_THREADS)
+  }
+  puts "threads: [thread_count]"
+}
+
+# clock trees
+# Flops and clock buffers are LVT, the first flavour. The trunk may climb
+# to M7 over the partitions.
+set clock_layers M4-M7
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set hold_margin 15
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+set line_tree_leaves 6
+
+# routing
+# Global routing keeps a quarter of the tracks free on M2 to M5, as global
+# placement assumed. M6 and M7 keep no reserve. Over a partition the
+# global router already counts only 4 of the 8.9 M6 tracks a gcell, because
+# the partition obstructs M5 below, and a reserve of a tenth rounded that
+# down to 3 and overflowed over the east partitions.
+set route_adjustment 0.25
+set upper_layers M6-M7
+set upper_route_adjustment 0
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# west strip
+# Repair buffers on the paths from the west ports join the west strip, so
+# that hold buffers are not legalized into a channel far from the pin and
+# their wires do not turn back over the partitions.
+proc keep_in_west_strip {} {
+  set group [[block] findGroup west_strip]
+  set added 0
+  foreach bterm [[block] getBTerms] {
+    if {![string match desc* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set nets [list [$bterm getNet]]
+    while {$nets ne {}} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {[$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr added
+        }
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  puts "place: $added more buffers in the west strip"
+}

@@ -1,0 +1,230 @@
+# rpc_top clock tree helpers
+
+# Return the port at the root of a clock net, through buffers and
+# inverters but not through clock gates.
+proc buffered_root {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Give a macro clock pin a buffer of its own beside it, a copy of the
+# nearest leaf buffer of the register tree of a clock, fed by the same
+# net, so that the macro is clocked with the flops around it.
+proc hang_on_leaf {inst pin clock} {
+  set iterm [$inst findITerm $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # find the nearest leaf buffer
+  set nearest ""
+  set best 0
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set flops 0
+    set others 0
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      } elseif {[string match SDFH* [$master getName]]} {
+        incr flops
+      } else {
+        incr others
+      }
+    }
+    if {$driver eq "" || $flops == 0 || $others > 0 ||
+        ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    if {[buffered_root $input] ne $clock} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $driver
+      set best $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer of $clock for [$inst getName]"
+  }
+
+  # copy it beside the pin
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
+  set buffer [odb::dbInst_create [block] [$nearest getMaster] ${name}_clock_buffer]
+  set net [odb::dbNet_create [block] ${name}_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s on a copy of %s, %.1f um away" [$inst getName] $pin [$nearest getName] [microns $best]]
+}
+
+# Return the mean late arrival at a list of clock pins, in ps.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / max([llength $pins], 1)}]
+}
+
+# Return the clock pins of the top's own flops on a clock.
+proc flop_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# Delay the clock into one pin by a chain of buffers beside it, until the
+# mean arrival at a set of clock pins comes within half a stage of a
+# target. The chain grows at the pin, so a second call adds to it.
+proc delay_clock_pin {pin sinks target buffer_cell name} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  lassign [[$iterm getInst] getLocation] x y
+  set location [list [microns $x] [microns $y]]
+  estimate_parasitics -placement
+  set arrival [mean_arrival $sinks]
+  set step 0.0
+  set stages 0
+  while {$stages < 40 && $arrival + $step / 2 < $target} {
+    set suffix 1
+    while {[[block] findInst ${name}_$suffix] ne "NULL"} {
+      incr suffix
+    }
+    insert_buffer -load_pins [get_pins $pin] -buffer_cell $buffer_cell -location $location \
+      -buffer_name ${name}_$suffix -net_name ${name}_net_$suffix
+    estimate_parasitics -placement
+    set later [mean_arrival $sinks]
+    set step [expr {$later - $arrival}]
+    set arrival $later
+    incr stages
+  }
+  puts [format "cts: %s delayed by %d more stages, its flops at %.1f ps for %.1f ps" \
+    $pin $stages $arrival $target]
+}
+
+# Take the clock pins of the flops whose names match a pattern off a
+# clock net, and return them.
+proc detach_clock_pins {clock pattern} {
+  set source [[[block] findBTerm $clock] getNet]
+  set detached {}
+  foreach iterm [$source getITerms] {
+    if {[regexp $pattern [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      lappend detached $iterm
+    }
+  }
+  if {$detached eq {}} {
+    error "cts: no flops on $clock match $pattern"
+  }
+  return $detached
+}
+
+# Put a list of clock pins on a net of their own, driven straight from a
+# clock port by a buffer at their centre.
+proc attach_clock_pins {clock iterms name buffer_cell} {
+  set source [[[block] findBTerm $clock] getNet]
+  set sinks {}
+  foreach iterm $iterms {
+    $iterm connect $source
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  lassign [buffer_sinks $source $sinks $buffer_cell ${name}_buffer] input x y
+  [[block] findNet ${name}_buffer_net] rename $name
+  puts [format "cts: %d flops on %s, driven from %.1f %.1f" [llength $iterms] $name [microns $x] [microns $y]]
+}
+
+# Create a buffer at the centre of a list of {iterm x y} sinks, fed by a
+# net, and move the sinks onto the buffer's own net.
+proc buffer_sinks {input sinks cell name} {
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign $sink iterm sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set count [llength $sinks]
+  set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create [block] ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Split a list in a number of runs of nearly equal length.
+proc split_runs {items runs} {
+  set total [llength $items]
+  set result {}
+  for {set run 0} {$run < $runs} {incr run} {
+    lappend result [lrange $items [expr {$run * $total / $runs}] [expr {($run + 1) * $total / $runs - 1}]]
+  }
+  return $result
+}
+
+# Build a binary tree for a line of flops on one net: the net's driver
+# feeds two halves, each half two quarters, and each quarter a number of
+# leaf buffers of nearly equal flop count, every buffer at the centre of
+# what it drives.
+proc build_line_tree {net_name leaves branch_cell leaf_cell} {
+  set net [[block] findNet $net_name]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set sinks [lsort -integer -index 1 $sinks]
+  set count 0
+  foreach half [split_runs $sinks 2] half_index {0 1} {
+    set quarters {}
+    foreach quarter [split_runs $half 2] quarter_index {0 1} {
+      set leaf_inputs {}
+      foreach leaf [split_runs $quarter $leaves] leaf_index [lsearch -all [lrepeat $leaves x] x] {
+        set name ${net_name}_leaf_${half_index}${quarter_index}_$leaf_index
+        lappend leaf_inputs [buffer_sinks $net $leaf $leaf_cell $name]
+        incr count
+      }
+      lappend quarters [buffer_sinks $net $leaf_inputs $branch_cell ${net_name}_quarter_${half_index}$quarter_index]
+    }
+    buffer_sinks $net $quarters $branch_cell ${net_name}_half_$half_index
+  }
+  puts "cts: $net_name on a line tree of $count leaves"
+}

@@ -1,0 +1,51 @@
+# rpc_top detailed route and fill
+
+source flow/lib/session.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/rpc_top/setup.tcl
+source flow/rpc_top/views.tcl
+source flow/rpc_top/backend.tcl
+set results $::env(FLOW_RESULTS)
+set reports $results/reports
+
+# open the global route
+read_platform {ss ff}
+set_top_threads
+read_partition_liberty {ss ff}
+puts "open: $results/5_1_grt.odb"
+read_db $results/5_1_grt.odb
+set_dont_use $::dont_use_cells
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_wire_parasitics
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
+if {![grt::have_routes]} {
+  error "route: $results/5_1_grt.odb has no global routes"
+}
+
+# route
+detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $results/logs/5_route_maze.log \
+  -drc_report_iter_step 5 -verbose 1
+
+# count the markers left
+set markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set channel [open $reports/5_route_drc.rpt r]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "route: $markers routing markers"
+
+# fill every gap in the rows
+# Fill goes in after routing and has no metal but the rails, so it cannot
+# break spacing to the new wires.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+save_stage $results 5_route
+if {$markers > 0} {
+  error "route: $markers routing markers, see $reports/5_route_drc.rpt"
+}
