@@ -41,14 +41,21 @@ clocks. No level has been routed or signed off yet.
 Closed: the specification and reference model, the full RTL of both levels,
 the self-checking testbench (all eleven runs pass), constraints of both levels
 and modes, and both levels synthesized at full size and placed on their
-designed floorplans within 5% of the period at SS.
+designed floorplans within 5% of the period at SS. The scan shift simulation
+passes through every chain of both placed levels, and the four-state
+simulation finds no unknown control output after reset.
 
-Open: clock trees, routing, GDS and hand-off views of both levels, the full
-sign-off runs, the project's own checks beside them (scan shift simulation,
-four-state simulation, flat timing, clock skew), coverage in CI, RTL freeze
-with the final outline, and revision B. The top's placed timing rests on views
-of a partition without a clock tree (r03), and every SRAM timing figure is an
-estimate, because both macros have a typical view only. Nothing is signed off.
+Open: routing, GDS and hand-off views of both levels, the full sign-off
+runs, the project's own checks that read final layouts (flat timing, clock
+skew and insertion, SLVT share on final netlists), RTL freeze with the final
+outline, and revision B. The partition has a clock tree and global route and
+was in detailed routing at the last record; the top has a clock tree and a
+global route with no overflow, both built on development views of the
+partition, with setup at -65.5 ps and hold at -54.7 ps after the route's
+repair (r08, r09). The top's placed timing rests on views of a partition
+without a clock tree (r03), and every SRAM timing figure is an estimate,
+because both macros have a typical view only. The items that cannot be judged
+yet stand in `signoff/pending`. Nothing is signed off.
 
 ## Building and testing
 
