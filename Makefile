@@ -51,7 +51,7 @@ ci-function:
 ci-flow:
 	@echo "ci: partition through global placement, then legalized for its views"
 	$(MAKE) ci-place-rpc_port
-	$(MAKE) place-rpc_port check-floorplan-rpc_port PORT_VIEW_STAGE=3_place
+	$(MAKE) place-rpc_port views-rpc_port check-floorplan-rpc_port PORT_VIEW_STAGE=3_place
 	$(SIGNOFF) signoff/rpc_port.toml --early $(PORT_BUILD)/3_1_global.odb --out $(CI_OUT)/rpc_port_early
 	@echo "ci: top through its floorplan"
 	$(MAKE) floorplan-rpc_top PORT_VIEW_STAGE=3_place
@@ -62,3 +62,9 @@ ci-flow:
 	$(PYTHON_EXE) scripts/scan_shift.py rpc_port
 
 include flow/checks.mk
+
+# sign-off of every level from a clean checkout, then the project's own
+# checks; this takes hours and runs outside CI
+.PHONY: signoff
+signoff:
+	$(MAKE) -k signoff-rpc_port signoff-rpc_top check-scan check-xprop check-slvt check-flat-timing check-clocks

@@ -78,6 +78,16 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      -
      -
      - rpc_top 29 of 30, rpc_port 30 of 30; coverage 99.7% and 100%
+   * - `r07 <r07_port_backend.rst>`_
+     - rpc_port
+     - global route, detailed route started
+     - -23.9
+     - -81.8
+     - -6.3
+     - 0
+     -
+     -
+     - intake registers moved to the west pins; SRAM clock buffers; route adjustment 0.10
    * - `r08 <r08_top_clock_trees.rst>`_
      - rpc_top
      - clock tree

@@ -98,3 +98,39 @@ proc report_stage {results stage} {
     > $reports/${stage}_hold_ff.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
 }
+
+# Clock latency and skew at every corner, and the worst slew and mean
+# arrival at the register and macro clock pins.
+proc report_clock_tree {results stage} {
+  set reports $results/reports
+  file mkdir $reports
+  set report $reports/${stage}_clock.txt
+  file delete $report
+  foreach name $::flow_corners {
+    report_clock_latency -scenes $name -digits 1 >> $report
+    report_clock_skew -setup -scenes $name -digits 1 >> $report
+  }
+
+  # worst slew and mean latency over the sinks
+  set worst_slew 0.0
+  set worst_pin {}
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set channel [open $report a]
+  puts $channel [format "sinks %d, mean late arrival %.1f ps, worst slew %.1f ps at %s" \
+    $count [expr {$total / max($count, 1)}] $worst_slew $worst_pin]
+  close $channel
+  puts "report: clock tree of $stage"
+  set channel [open $report r]
+  puts [read $channel]
+  close $channel
+}

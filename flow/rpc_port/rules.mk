@@ -14,10 +14,11 @@ PORT_SCRIPTS = flow/rpc_port/setup.tcl flow/rpc_port/pins.tcl flow/rpc_port/pdn.
 PORT_ENV = FLOW_RESULTS=$(PORT_BUILD) FLOW_SDC=$(PORT_SDC)
 
 .PHONY: synth-rpc_port floorplan-rpc_port ci-place-rpc_port place-rpc_port views-rpc_port
+.PHONY: cts-rpc_port route-rpc_port final-rpc_port signoff-rpc_port
 synth-rpc_port: $(PORT_BUILD)/1_synth.v
 floorplan-rpc_port: $(PORT_BUILD)/2_floorplan.odb
 ci-place-rpc_port: $(PORT_BUILD)/3_1_global.odb
-place-rpc_port: $(PORT_BUILD)/3_place.odb views-rpc_port $(PORT_BUILD)/3_place.png
+place-rpc_port: $(PORT_BUILD)/3_place.odb $(PORT_BUILD)/3_place.png
 
 # synthesis
 $(PORT_BUILD)/1_synth.stamp: FORCE
@@ -53,8 +54,73 @@ $(PORT_BUILD)/3_place.odb: $(PORT_BUILD)/3_place.stamp
 	@echo "placement: rpc_port"
 	$(PORT_ENV) $(OPENROAD) flow/rpc_port/place.tcl 2>&1 | tee $(PORT_BUILD)/logs/3_place.log
 
-# abstract and timing views of the placed partition
-PORT_VIEW_STAGE ?= 3_place
+# clock tree, timing repair and legalization
+cts-rpc_port: $(PORT_BUILD)/4_cts.odb
+
+$(PORT_BUILD)/4_cts.stamp: $(PORT_BUILD)/3_place.odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/cts.tcl $(FLOW_LIB),)
+
+$(PORT_BUILD)/4_cts.odb: $(PORT_BUILD)/4_cts.stamp
+	@echo "clock tree: rpc_port"
+	$(PORT_ENV) $(OPENROAD) flow/rpc_port/cts.tcl 2>&1 | tee $(PORT_BUILD)/logs/4_cts.log
+
+# global routing and repair on its parasitics
+$(PORT_BUILD)/5_1_grt.stamp: $(PORT_BUILD)/4_cts.odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/global_route.tcl $(FLOW_LIB),)
+
+$(PORT_BUILD)/5_1_grt.odb: $(PORT_BUILD)/5_1_grt.stamp
+	@echo "global route: rpc_port"
+	$(PORT_ENV) $(OPENROAD) flow/rpc_port/global_route.tcl 2>&1 | tee $(PORT_BUILD)/logs/5_1_grt.log
+
+# fill and detailed routing
+route-rpc_port: $(PORT_BUILD)/5_route.odb
+
+$(PORT_BUILD)/5_route.stamp: $(PORT_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/route.tcl $(FLOW_LIB),)
+
+$(PORT_BUILD)/5_route.odb: $(PORT_BUILD)/5_route.stamp
+	@echo "detailed route: rpc_port"
+	$(PORT_ENV) $(OPENROAD) flow/rpc_port/route.tcl 2>&1 | tee $(PORT_BUILD)/logs/5_route.log
+
+# final database, DEF, netlist and extracted parasitics
+final-rpc_port: $(PORT_BUILD)/6_final.gds views-rpc_port $(PORT_BUILD)/6_final.png
+
+$(PORT_BUILD)/6_final.stamp: $(PORT_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/finish.tcl $(FLOW_LIB),)
+
+$(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/6_final.stamp
+	@echo "finish: rpc_port"
+	$(PORT_ENV) $(OPENROAD) flow/rpc_port/finish.tcl 2>&1 | tee $(PORT_BUILD)/logs/6_final.log
+
+$(PORT_BUILD)/6_final.def $(PORT_BUILD)/6_final.v: $(PORT_BUILD)/6_final.odb
+
+# Stream the GDS with the platform's layer map and the cells' own GDS, the
+# cells kept as instances. The technology file names its LEFs relative to
+# the DEF's folder, where KLayout looks for them, or the signal vias are
+# lost with only a warning. The SRAMs have no GDS and stay empty cells.
+PORT_GDS_FILES := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def
+	@echo "stream: rpc_port"
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(PORT_BUILD)/klayout.lyt --lef-files $(PORT_IMAGE_LEFS) --reference-dir $(PORT_BUILD)
+	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=rpc_port -rd in_def=$< \
+	  -rd in_files="$(PORT_GDS_FILES)" -rd seal_file= -rd out_file=$@.new \
+	  -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/logs/6_stream.log
+	@if grep -E "^Warning:.*(not found|[Uu]nknown)" $(PORT_BUILD)/logs/6_stream.log; then \
+	  echo "stream: KLayout read the DEF without some of its LEF, see $(PORT_BUILD)/logs/6_stream.log"; exit 1; fi
+	mv $@.new $@
+
+# layout picture of the routed partition
+$(PORT_BUILD)/6_final.png: $(PORT_BUILD)/6_final.def flow/lib/layout_image.py
+	$(PYTHON_EXE) flow/lib/layout_image.py $< $@ $(PORT_IMAGE_LEFS)
+
+signoff-rpc_port: $(PORT_BUILD)/6_final.gds
+	signoff run signoff/rpc_port.toml -j 6
+
+# abstract and timing views, from the final database unless told otherwise
+PORT_VIEW_STAGE ?= 6_final
 PORT_VIEWS := $(foreach corner,ss ff tt,$(PORT_BUILD)/views/rpc_port_$(corner).lib)
 
 views-rpc_port: $(PORT_VIEWS)

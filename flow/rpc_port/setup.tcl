@@ -45,3 +45,47 @@ set tap_distance 25
 set place_density 0.50
 set scan_chains 8
 set slvt_limit 25
+
+# clock tree
+# The tree is LVT like the flops, with a BUFx12 root. It is built to the
+# clock-pin slew limit of 60 ps at the slow corner, which leaves margin on
+# the same limit at the typical corner.
+set min_clock_layer M4
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_slew_limit 60
+set macro_clock_names {clk wclk rclk}
+
+# timing repair margins in ps
+# Hold keeps 12 ps because the partition's hold read 4 to 6 ps worse in
+# flat timing of the top than alone.
+set setup_margin 5
+set hold_margin 12
+
+# descriptor intake
+# Registers on descriptor input paths with under 40 ps of slack at
+# placement move to within 30 um of the west pins when their own paths keep
+# 60 ps.
+set intake_slack 40
+set intake_reach 30
+set intake_room 60
+
+# global routing
+# The macros block M1 to M4, so every east-west wire of the north half runs
+# under them, where the platform's 0.25 on every layer left the router
+# overflowing after 50 rounds. At 0.10 it converges in 7, with M2 and M4
+# under 40% used overall.
+set route_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.10}
+
+# fill
+# The filler placer matches each gap to the Vt of its neighbours, so every
+# flavour needs its own fill.
+set fill_cells {}
+foreach flavour $::vt_flavours {
+  foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_[vt_tag $flavour]
+  }
+}
+set physical_cells {TAPCELL* FILLER* DECAP*}

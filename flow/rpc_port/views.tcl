@@ -12,13 +12,30 @@ file mkdir $views
 # leaves out the driving cells, which write_timing_model would otherwise
 # count into every arc.
 set ::without_driving_cell 1
-open_stage $results/$::env(FLOW_STAGE).odb [list $corner] $::env(FLOW_SDC)
-estimate_parasitics -placement
+set stage $::env(FLOW_STAGE)
+set spef $results/${stage}_$corner.spef
+set ::clock_tree_built [expr {$stage ni {3_1_global 3_place}}]
+open_stage $results/$stage.odb [list $corner] $::env(FLOW_SDC)
+
+# take the corner's extracted parasitics where the stage has them
+if {[file exists $spef]} {
+  read_spef $spef
+  file copy -force $spef $views/${design}_$corner.spef
+  puts "views: $views/${design}_$corner.spef"
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 puts "views: $views/${design}_$corner.lib"
 
-# write the abstract once, with the typical view
+# write the abstract, netlist and constraints once, with the typical view
 if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   puts "views: $views/$design.lef"
+  foreach {source view} [list $results/$stage.v $views/$design.v $results/$stage.sdc $views/$design.sdc] {
+    if {[file exists $source]} {
+      file copy -force $source $view
+      puts "views: $view"
+    }
+  }
 }

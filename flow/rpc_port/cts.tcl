@@ -1,0 +1,171 @@
+# rpc_port clock tree
+
+source flow/lib/session.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/rpc_port/setup.tcl
+set results $::env(FLOW_RESULTS)
+
+open_stage $results/3_place.odb {ss ff} $::env(FLOW_SDC)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+estimate_parasitics -placement
+
+# Keep the descriptor intake at its pins. The descriptor inputs keep 190 ps
+# inside the partition, and the tree's latency and derate take about 35 ps
+# of that. Global placement pulls some intake registers towards their loads
+# (the VID bits sit 125 um east, beside the VLAN match) and leaves the
+# desc_ready gates between the stall register on the east edge and the
+# reset pin. Each register on a short path from a descriptor input moves
+# west to within reach of the pins if its own paths have room, and the
+# cells of the path move to the register.
+proc odb_instance {name} {
+  return [[block] findInst [string map {[ \\[ ] \\]} $name]]
+}
+set intake_ends [find_timing_paths -from [get_ports {desc_valid desc_data*}] -path_delay max \
+  -sort_by_slack -group_path_count 1000 -endpoint_path_count 1 -slack_max $intake_slack]
+set intake_paths {}
+foreach end $intake_ends {
+  set pins [[$end path] pins]
+  set cells {}
+  foreach pin [lrange $pins 1 end-3] {
+    lappend cells [get_full_name [$pin instance]]
+  }
+  lappend intake_paths [list [get_full_name [[lindex $pins 0] instance]] [lsort -unique $cells]]
+}
+set intake_west [database_units [expr {$core_margin + $intake_reach}]]
+set moved 0
+foreach path $intake_paths {
+  lassign $path name cells
+  set register [odb_instance $name]
+  lassign [$register getLocation] x y
+  set room [find_timing_paths -from [get_pins -hierarchical $name/CLK] -path_delay max \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {$x > $intake_west && ($room eq {} || [[lindex $room 0] slack] > $intake_room * 1e-12)} {
+    set x $intake_west
+    $register setLocation $x $y
+    incr moved
+  }
+  foreach cell $cells {
+    [odb_instance $cell] setLocation $x $y
+  }
+}
+puts "cts: [llength $intake_paths] descriptor input paths under $intake_slack ps, $moved registers moved west"
+detailed_placement
+
+# Take the SRAM clock pins off the tree while it is built. The builder puts
+# macros on a tree of their own, which would clock them well ahead of the
+# registers that they talk to.
+set macro_clock_pins {}
+foreach inst [concat [instances_of fakeram_256x64] [instances_of fakeregfile_64x64]] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] in $macro_clock_names && [$iterm getNet] ne "NULL"} {
+      lappend macro_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clock_pins] SRAM clock pins set aside"
+
+# build the tree at the slow corner
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+
+# find the leaf buffers of the free-running tree
+# A leaf buffer drives register clock pins and has no clock gate between it
+# and the clock port.
+proc gated_net {net} {
+  while {1} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return 0
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return 1
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach inst [[block] getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]] && ![gated_net [[$inst findITerm A] getNet]]} {
+    lappend leaves $inst
+  }
+}
+puts "cts: [llength $leaves] free-running leaf buffers"
+
+# Give each SRAM clock pin a buffer of its own at the pin, fed by the branch
+# that feeds the nearest leaf buffer. Its 25 fF would slow a shared leaf to
+# over 150 ps of slew, and the buffer keeps the macro at the leaf level of
+# the register tree.
+set macro_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers end-1]]
+set macro_buffers 0
+foreach iterm $macro_clock_pins {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest {}
+  set best_distance {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best_distance $distance
+      set nearest $leaf
+    }
+  }
+  set inst [$iterm getInst]
+  set buffer [odb::dbInst_create [block] $macro_buffer_master clkbuf_macro_$macro_buffers]
+  set box [$inst getBBox]
+  set side [expr {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax]) ? -1 : 1}]
+  $buffer setLocation [expr {$pin_x + $side * [database_units [expr {$macro_halo + 1.0}]]}] \
+    [expr {$pin_y - [database_units 1.0]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [odb::dbNet_create [block] clknet_macro_$macro_buffers]
+  incr macro_buffers
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  puts [format "cts: %s/%s on its own buffer, fed beside %s %.1f um away" [$inst getName] \
+    [[$iterm getMTerm] getName] [$nearest getName] [microns $best_distance]]
+}
+global_connect
+estimate_parasitics -placement
+
+# legalize the clock buffers
+detailed_placement
+
+# Read the SDC again with the tree in place, so that the port budgets count
+# from the registers' mean clock arrival, before any timing repair.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+estimate_parasitics -placement
+report_clock_tree $results 4_cts_tree
+
+# repair setup, then hold with a margin, at both corners
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# check supplies of the new cells
+global_connect
+check_supplies
+
+# report and write
+estimate_parasitics -placement
+check_constrained $results/reports/4_cts_unconstrained.txt
+check_slvt_share $slvt_limit
+report_clock_tree $results 4_cts
+report_stage $results 4_cts
+save_stage $results 4_cts

@@ -1,0 +1,39 @@
+# rpc_port detailed routing
+
+source flow/lib/session.tcl
+source flow/lib/checks.tcl
+source flow/lib/report.tcl
+source flow/rpc_port/setup.tcl
+set results $::env(FLOW_RESULTS)
+
+set ::clock_tree_built 1
+open_stage $results/5_1_grt.odb {ss ff} $::env(FLOW_SDC)
+set_max_transition $clock_slew_limit -clock_path [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+# Fill every row before routing, so that the router sees the fill cells and
+# no spacing breaks between a late cell and a wire.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+check_supplies
+
+# route with the router's own threads
+detailed_route -output_drc $results/reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+set channel [open $results/reports/5_route_drc.rpt r]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+puts "route: $violations violations left"
+
+# The technology LEF has no antenna rules, so this must find nothing.
+check_antennas -report_file $results/reports/5_route_antennas.txt
+
+# report on global-route parasitics, and write
+estimate_parasitics -global_routing
+check_constrained $results/reports/5_route_unconstrained.txt
+report_clock_tree $results 5_route
+report_stage $results 5_route
+save_stage $results 5_route
+if {$violations > 0} {
+  error "route: $violations violations left, see $results/reports/5_route_drc.rpt"
+}

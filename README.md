@@ -81,10 +81,16 @@ The flow runs by stage, and a stage is redone only when the content of its
 inputs changes:
 
 ```
-make place-rpc_port      # synthesis, floorplan, scan, placement, views
-make place-rpc_top       # the top on the partition's views
+make place-rpc_port                            # synthesis, floorplan, scan, placement
+make views-rpc_port PORT_VIEW_STAGE=3_place    # partition views from the placement
+make place-rpc_top PORT_VIEW_STAGE=3_place     # the top on those views
 make check-floorplan-rpc_port check-floorplan-rpc_top
+make final-rpc_port signoff-rpc_port           # clock tree, routing, GDS, views, sign-off
+make check-scan check-xprop check-slvt check-flat-timing check-clocks
 ```
+
+The partition's views default to its final database, so the top's back end
+(`make final-rpc_top signoff-rpc_top`) runs on the routed partition.
 
 ## Layout of the repository
 
