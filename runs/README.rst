@@ -80,14 +80,14 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - rpc_top 29 of 30, rpc_port 30 of 30; coverage 99.7% and 100%
    * - `r07 <r07_port_backend.rst>`_
      - rpc_port
-     - global route, detailed route started
+     - detailed route, stopped
      - -23.9
      - -81.8
      - -6.3
      - 0
+     - 23
      -
-     -
-     - intake registers moved to the west pins; SRAM clock buffers; route adjustment 0.10
+     - intake registers moved to the west pins; SRAM clock buffers; 23 route violations left under the SRAMs
    * - `r08 <r08_top_clock_trees.rst>`_
      - rpc_top
      - clock tree

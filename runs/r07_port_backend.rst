@@ -76,4 +76,17 @@ At global route the worst clock pin slew at the slow corner is 79.7 ps (at
 ``tbl_rsp_data[57]_reg/CLK``), over the 60 ps that the tree was built to.
 The check at the typical corner is left to sign-off.
 
-Detailed routing was still running at the last look, with 94 violations left in its eleventh pass. The final stage, the GDS, the views from the final database and the sign-off run had not been reached.
+Detailed route
+--------------
+
+Detailed routing fell from 17,609 violations after the first round to 23
+after round 17 and stayed at 23 through round 21, at up to 20 GB, so the run
+was stopped before it wrote a database. The violations lay in the band under
+ways 1 and 2 and under way 3 and the VLAN SRAM, where all east-west wiring of
+the north half runs, because the SRAMs block M1 to M4. Route settings cannot
+cure that. The floorplan needs a channel between ways 1 and 2, or less
+east-west demand under the SRAMs (every way's 64 read bits now run to one
+read-back multiplexer). The router now stops after 25 rounds and saves a
+result with violations as ``5_route_markers.odb`` for an ECO, which is not
+written yet. The final stage, the GDS, the views from the final database and
+the sign-off run were not reached.

@@ -18,8 +18,12 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# route with the router's own threads
-detailed_route -output_drc $results/reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# Route with the router's own threads. The first run stood at 23 markers
+# from the 17th to the 21st round, at about 10 minutes a round, so the
+# router stops after 25 rounds.
+set route_rounds 25
+detailed_route -output_drc $results/reports/5_route_drc.rpt -drc_report_iter_step 5 \
+  -droute_end_iter $route_rounds -verbose 1
 set channel [open $results/reports/5_route_drc.rpt r]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
@@ -33,7 +37,10 @@ estimate_parasitics -global_routing
 check_constrained $results/reports/5_route_unconstrained.txt
 report_clock_tree $results 5_route
 report_stage $results 5_route
-save_stage $results 5_route
+
+# Keep a database with markers under its own name for an ECO, and stop.
 if {$violations > 0} {
+  save_stage $results 5_route_markers
   error "route: $violations violations left, see $results/reports/5_route_drc.rpt"
 }
+save_stage $results 5_route

@@ -48,8 +48,9 @@ simulation finds no unknown control output after reset.
 Open: routing, GDS and hand-off views of both levels, the full sign-off
 runs, the project's own checks that read final layouts (flat timing, clock
 skew and insertion, SLVT share on final netlists), RTL freeze with the final
-outline, and revision B. The partition has a clock tree and global route and
-was in detailed routing at the last record; the top has a clock tree and a
+outline, and revision B. The partition has a clock tree and global route, and
+its detailed route stopped at 23 violations under the SRAMs, which needs a
+floorplan change (r07); the top has a clock tree and a
 global route with no overflow, both built on development views of the
 partition, with setup at -65.5 ps and hold at -54.7 ps after the route's
 repair (r08, r09). The top's placed timing rests on views of a partition
