@@ -11,6 +11,10 @@ YOSYS := yosys -q
 PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 
+# Every OpenROAD stage runs on seven threads, so that both levels can run
+# side by side on the machine and each run repeats exactly.
+export FLOW_THREADS := 7
+
 FLOW_LIB := flow/lib/platform.tcl flow/lib/session.tcl flow/lib/checks.tcl flow/lib/report.tcl
 
 .PHONY: FORCE
@@ -54,7 +58,7 @@ ci-flow:
 	$(MAKE) place-rpc_port views-rpc_port check-floorplan-rpc_port PORT_VIEW_STAGE=3_place
 	$(SIGNOFF) signoff/rpc_port.toml --early $(PORT_BUILD)/3_1_global.odb --out $(CI_OUT)/rpc_port_early
 	@echo "ci: top through its floorplan"
-	$(MAKE) floorplan-rpc_top PORT_VIEW_STAGE=3_place
+	$(MAKE) floorplan-rpc_top PORT_VIEW_STAGE=3_place TOP_VIEWS=$(PORT_BUILD)/views
 	python3 scripts/check_floorplan.py rpc_top --floorplan --database $(TOP_BUILD)/2_floorplan.odb
 	$(SIGNOFF) signoff/rpc_top.toml --early $(TOP_BUILD)/1_synth.v --out $(CI_OUT)/rpc_top_early
 	@echo "ci: four-state simulation and the partition's scan shift"

@@ -434,7 +434,11 @@ def is_repeater(inst):
 
 def next_link(net, partitions):
     """Find the next scan pin or output port behind a net and its repeaters."""
+    # A scan pin behind a repeater comes before an output port on the net
+    # itself, since hold repair can buffer the scan branch of a flop whose
+    # output is also a port.
     nets = [net]
+    ports = []
     for net in nets:
         scan_inputs = [iterm for iterm in net.getITerms() if iterm.getMTerm().getName() == "SI"]
         if len(scan_inputs) > 1:
@@ -451,9 +455,9 @@ def next_link(net, partitions):
                 output = [term for term in inst.getITerms() if term.isOutputSignal()]
                 if output and output[0].getNet() is not None:
                     nets.append(output[0].getNet())
-        for bterm in net.getBTerms():
-            if bterm.getIoType() == "OUTPUT":
-                return "port", bterm, None
+        ports += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"]
+    if ports:
+        return "port", ports[0], None
     return None, None, None
 
 

@@ -4,8 +4,13 @@ source [file join [file dirname [info script]] platform.tcl]
 
 # Read LEF views, and Liberty for each corner named (ss, tt, ff).
 proc read_platform {corners} {
-  # pin the threads so that runs repeat exactly
-  set_thread_count 8
+  # Pin the threads so that runs repeat exactly. FLOW_THREADS lowers the
+  # count while another run shares the machine.
+  set threads 8
+  if {[info exists ::env(FLOW_THREADS)]} {
+    set threads $::env(FLOW_THREADS)
+  }
+  set_thread_count $threads
   suppress_message STA 1212
 
   read_lef $::tech_lef

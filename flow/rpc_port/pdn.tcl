@@ -6,10 +6,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # M1 and M2 rails follow the rows, and M5 straps carry the supply to the
 # top, which joins them from M6, so they are the partition's supply pins.
+# Every strap takes a via stack from each M2 rail, which blocks M3 and M4
+# tracks beside it. At a pitch of 5.4 um the stacks under the ways held most
+# of the router's last markers, so the straps stand 10.8 um apart.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 

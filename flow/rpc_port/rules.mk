@@ -82,10 +82,18 @@ $(PORT_BUILD)/5_route.odb: $(PORT_BUILD)/5_route.stamp
 	@echo "detailed route: rpc_port"
 	$(PORT_ENV) $(OPENROAD) flow/rpc_port/route.tcl 2>&1 | tee $(PORT_BUILD)/logs/5_route.log
 
+# routing repair of the last markers
+$(PORT_BUILD)/5_2_repair.stamp: $(PORT_BUILD)/5_route.odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/route_repair.tcl flow/lib/eco.tcl $(FLOW_LIB),)
+
+$(PORT_BUILD)/5_2_repair.odb: $(PORT_BUILD)/5_2_repair.stamp
+	@echo "route repair: rpc_port"
+	$(PORT_ENV) $(OPENROAD) flow/rpc_port/route_repair.tcl 2>&1 | tee $(PORT_BUILD)/logs/5_2_repair.log
+
 # final database, DEF, netlist and extracted parasitics
 final-rpc_port: $(PORT_BUILD)/6_final.gds views-rpc_port $(PORT_BUILD)/6_final.png
 
-$(PORT_BUILD)/6_final.stamp: $(PORT_BUILD)/5_route.odb FORCE
+$(PORT_BUILD)/6_final.stamp: $(PORT_BUILD)/5_2_repair.odb FORCE
 	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/finish.tcl $(FLOW_LIB),)
 
 $(PORT_BUILD)/6_final.odb: $(PORT_BUILD)/6_final.stamp
@@ -131,9 +139,27 @@ $(PORT_BUILD)/views.stamp: $(PORT_BUILD)/$(PORT_VIEW_STAGE).odb FORCE
 $(PORT_BUILD)/views/rpc_port_%.lib: $(PORT_BUILD)/views.stamp
 	@mkdir -p $(@D)
 	@echo "views: rpc_port $*"
-	$(PORT_ENV) FLOW_STAGE=$(PORT_VIEW_STAGE) FLOW_CORNER=$* $(OPENROAD) flow/rpc_port/views.tcl 2>&1 | tee $(PORT_BUILD)/logs/views_$*.log
+	$(PORT_ENV) FLOW_STAGE=$(PORT_VIEW_STAGE) FLOW_CORNER=$* FLOW_VIEW_DIR=$(@D) $(OPENROAD) flow/rpc_port/views.tcl 2>&1 | tee $(PORT_BUILD)/logs/views_$*.log
 
 $(PORT_BUILD)/views/rpc_port.lef: $(PORT_BUILD)/views/rpc_port_tt.lib
+
+# Views of the global route, on which the top is placed and routed while
+# the partition finishes. Pins and obstructions are those of the final
+# abstract, and the top's ECO stage times it on the final views.
+PORT_GRT_VIEWS := $(foreach corner,ss ff tt,$(PORT_BUILD)/views_grt/rpc_port_$(corner).lib)
+
+.PHONY: grt-views-rpc_port
+grt-views-rpc_port: $(PORT_GRT_VIEWS)
+
+$(PORT_BUILD)/views_grt.stamp: $(PORT_BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$@,$< $(PORT_SDC_FILES) flow/rpc_port/setup.tcl flow/rpc_port/views.tcl $(FLOW_LIB),STAGE=5_1_grt)
+
+$(PORT_BUILD)/views_grt/rpc_port_%.lib: $(PORT_BUILD)/views_grt.stamp
+	@mkdir -p $(@D)
+	@echo "views: rpc_port $* at global route"
+	$(PORT_ENV) FLOW_STAGE=5_1_grt FLOW_CORNER=$* FLOW_VIEW_DIR=$(@D) $(OPENROAD) flow/rpc_port/views.tcl 2>&1 | tee $(PORT_BUILD)/logs/views_grt_$*.log
+
+$(PORT_BUILD)/views_grt/rpc_port.lef: $(PORT_BUILD)/views_grt/rpc_port_tt.lib
 
 # layout picture of the placed partition
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef

@@ -3,7 +3,7 @@
 source flow/lib/session.tcl
 source flow/rpc_port/setup.tcl
 set results $::env(FLOW_RESULTS)
-set views $results/views
+set views $::env(FLOW_VIEW_DIR)
 set corner $::env(FLOW_CORNER)
 file mkdir $views
 
@@ -22,6 +22,8 @@ if {[file exists $spef]} {
   read_spef $spef
   file copy -force $spef $views/${design}_$corner.spef
   puts "views: $views/${design}_$corner.spef"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

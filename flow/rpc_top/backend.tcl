@@ -16,6 +16,7 @@ proc set_top_threads {} {
 set clock_layers M4-M7
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set setup_margin 5
 set hold_margin 15
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
@@ -31,6 +32,10 @@ set route_adjustment 0.25
 set upper_layers M6-M7
 set upper_route_adjustment 0
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ECO
+# An ECO's detailed route stops after ten rounds.
+set eco_route_rounds 10
 
 # west strip
 # Repair buffers on the paths from the west ports join the west strip, so

@@ -14,8 +14,8 @@ set reports $results/reports
 read_platform {ss ff}
 set_top_threads
 read_partition_liberty {ss ff}
-puts "open: $results/5_route.odb"
-read_db $results/5_route.odb
+puts "open: $results/5_2_eco.odb"
+read_db $results/5_2_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 

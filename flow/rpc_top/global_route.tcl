@@ -30,21 +30,23 @@ set_global_routing_layer_adjustment $upper_layers $upper_route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # repair at global route
+# Repair runs in two rounds on the routes of the round before, and each
+# round is legalized and routed again from scratch. Hold repair inside an
+# incremental route did not finish, because every hold buffer sent the
+# router back into maze routing.
 estimate_parasitics -global_routing
 report_stage $results 5_1_grt_before_repair
-repair_design
-keep_in_west_strip
-global_route -start_incremental
-detailed_placement -max_displacement {80 45}
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
-keep_in_west_strip
-global_route -start_incremental
-detailed_placement -max_displacement {80 45}
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_timing.rpt
-check_placement -verbose
+foreach round {1 2} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  keep_in_west_strip
+  detailed_placement -max_displacement {80 45}
+  check_placement -verbose
+  global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion_round$round.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage $results 5_1_grt_round$round
+}
 global_connect
 check_supplies
 

@@ -3,7 +3,10 @@
 TOP_BUILD ?= $(BUILD)/rpc_top
 TOP_SDC ?= flow/constraints/rpc_top.sdc
 TOP_PERIOD := 943
-TOP_VIEWS ?= $(PORT_BUILD)/views
+# The top is placed and routed on the partition's views at global route,
+# and its ECO stage and sign-off take the final views.
+TOP_VIEWS ?= $(PORT_BUILD)/views_grt
+TOP_FINAL_VIEWS ?= $(PORT_BUILD)/views
 TOP_SYNTH ?= flow/synth.tcl
 TOP_RTL := rtl/rpc_pkg.sv rtl/rpc_sram_256x64.sv rtl/rpc_sram_64x64_2p.sv \
   rtl/rpc_clock_gate.sv rtl/rpc_htx_pipe.sv rtl/rpc_mc_queue.sv \
@@ -96,25 +99,36 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
 	@echo "detailed route: rpc_top"
 	$(TOP_ENV) $(OPENROAD) flow/rpc_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
 
+# ECO on the final partition views: markers, then timing
+TOP_FINAL_PARTITION_VIEWS = $(TOP_FINAL_VIEWS)/rpc_port.lef $(foreach corner,ss ff,$(TOP_FINAL_VIEWS)/rpc_port_$(corner).lib)
+TOP_FINAL_ENV = FLOW_RESULTS=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_VIEWS=$(TOP_FINAL_VIEWS)
+
+$(TOP_BUILD)/5_2_eco.stamp: $(TOP_BUILD)/5_route.odb $(TOP_FINAL_PARTITION_VIEWS) FORCE
+	$(call stamp,$@,$< $(TOP_FINAL_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/eco.tcl flow/lib/eco.tcl $(TOP_BACKEND) $(FLOW_LIB),)
+
+$(TOP_BUILD)/5_2_eco.odb: $(TOP_BUILD)/5_2_eco.stamp
+	@echo "ECO: rpc_top"
+	$(TOP_FINAL_ENV) $(OPENROAD) flow/rpc_top/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_2_eco.log
+
 # final database, DEF, netlist and timing
 final-rpc_top: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_route.odb FORCE
-	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/final.tcl $(TOP_BACKEND) $(FLOW_LIB),)
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_2_eco.odb FORCE
+	$(call stamp,$@,$< $(TOP_FINAL_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/final.tcl $(TOP_BACKEND) $(FLOW_LIB),)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.stamp
 	@echo "final: rpc_top"
-	$(TOP_ENV) $(OPENROAD) flow/rpc_top/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
+	$(TOP_FINAL_ENV) $(OPENROAD) flow/rpc_top/final.tcl 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 
 $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 
 # GDS of the top, with the partitions' own GDS and the platform's cells
 TOP_BLOCK_GDS ?= $(PORT_BUILD)/6_final.gds
 TOP_CELL_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-TOP_STREAM_LEFS = $(PORT_IMAGE_LEFS) $(TOP_VIEWS)/rpc_port.lef
+TOP_STREAM_LEFS = $(PORT_IMAGE_LEFS) $(TOP_FINAL_VIEWS)/rpc_port.lef
 
 $(TOP_BUILD)/6_final_gds.stamp: $(TOP_BUILD)/6_final.def $(TOP_BLOCK_GDS) FORCE
-	$(call stamp,$@,$(TOP_BUILD)/6_final.def $(TOP_BLOCK_GDS) $(TOP_VIEWS)/rpc_port.lef flow/rpc_top/stream.py,)
+	$(call stamp,$@,$(TOP_BUILD)/6_final.def $(TOP_BLOCK_GDS) $(TOP_FINAL_VIEWS)/rpc_port.lef flow/rpc_top/stream.py,)
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.stamp
 	@echo "stream: rpc_top"
@@ -125,7 +139,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final_gds.stamp
 
 # layout picture of the routed top
 $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.def flow/lib/layout_image.py
-	$(PYTHON_EXE) flow/lib/layout_image.py $(TOP_BUILD)/6_final.def $@ $(PORT_IMAGE_LEFS) $(abspath $(TOP_VIEWS)/rpc_port.lef)
+	$(PYTHON_EXE) flow/lib/layout_image.py $(TOP_BUILD)/6_final.def $@ $(PORT_IMAGE_LEFS) $(abspath $(TOP_FINAL_VIEWS)/rpc_port.lef)
 
 # sign-off of the top, which reads the partition's own run
 signoff-rpc_top: $(TOP_BUILD)/6_final.gds
