@@ -42,10 +42,22 @@ proc destroy_marker_wires {report} {
   return $destroyed
 }
 
-# Repair setup and hold on a routed database on global-route parasitics,
-# then legalize and route only what changed. Unchanged cells are locked
-# around legalization, so that only new and resized cells move.
-proc repair_routed_timing {setup_margin hold_margin fill_cells route_rounds drc_report} {
+# Extract the routed wires with the platform's single set of rules, and
+# read the result at every corner of the session.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::flow_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Repair setup and hold on a routed database, then legalize and route
+# only what changed. Unchanged cells are locked around legalization, so
+# that only new and resized cells move. With parasitics "global_routing"
+# the repair times on the global routes, and with "extracted" on the
+# parasitics already read. Edits, a script, run first, before the repair.
+proc repair_routed_timing {setup_margin hold_margin fill_cells route_rounds drc_report {parasitics global_routing} {edits {}}} {
   set before [dict create]
   foreach inst [[block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -54,7 +66,10 @@ proc repair_routed_timing {setup_margin hold_margin fill_cells route_rounds drc_
   # repair on the global routes
   remove_fillers
   global_route -start_incremental
-  estimate_parasitics -global_routing
+  uplevel #0 $edits
+  if {$parasitics eq "global_routing"} {
+    estimate_parasitics -global_routing
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
 

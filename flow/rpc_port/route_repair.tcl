@@ -32,7 +32,23 @@ if {$markers > 0} {
   puts "route repair: WARNING $markers markers left, see $report"
 }
 
+# Extract the routed partition, and repair where it misses setup or hold
+# at either corner. The repair times on the extracted wires, which are
+# 20 to 45 ps kinder to setup than the global routes.
+define_process_corner -ext_model_index 0 rcx
+read_extracted $results/5_2_routed.spef
+report_stage $results 5_2_routed
+set worst [expr {min([lindex [corner_slack ss max] 0], [lindex [corner_slack ff min] 0])}]
+if {$worst < 0} {
+  repair_routed_timing $setup_margin $hold_margin $fill_cells $repair_route_rounds \
+    $reports/5_2_repair_timing_drc.rpt extracted
+  set markers [count_markers $reports/5_2_repair_timing_drc.rpt]
+  puts "route repair: timing repair leaves $markers markers"
+}
+
 # report and write
-estimate_parasitics -global_routing
+check_placement -verbose
+check_supplies
+read_extracted $results/5_2_repair.spef
 report_stage $results 5_2_repair
 save_stage $results 5_2_repair

@@ -7,6 +7,7 @@ source flow/lib/eco.tcl
 source flow/rpc_top/setup.tcl
 source flow/rpc_top/views.tcl
 source flow/rpc_top/backend.tcl
+source flow/rpc_top/clocks.tcl
 source flow/rpc_top/reports.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
@@ -38,8 +39,63 @@ if {$markers > 0} {
   puts "eco: [count_markers $report] markers after routing them again"
 }
 
+# Drive each branch of the clock port from a root buffer beside its pin.
+# The port drove the two pass-through trees and the register tree straight,
+# 45 fF over the height of the die, which gave a 192 ps edge at the root.
+# A branch that runs more than 60 um gets a repeater halfway. The buffers
+# make every branch earlier by different amounts, so the register tree is
+# delayed back to its mean arrival before the change, and the pass-through
+# stages are trimmed to it again, as in the clock tree stage.
+set clock_root_edits {
+  estimate_parasitics -placement
+  set stage_flops [dict create clock_stage1 {} clock_stage2 {}]
+  set core_flops {}
+  foreach pin [flop_clock_pins clk] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {[string match u_htx.stage1_* $name]} {
+      dict lappend stage_flops clock_stage1 $pin
+    } elseif {[string match htx_out_* $name]} {
+      dict lappend stage_flops clock_stage2 $pin
+    } else {
+      lappend core_flops $pin
+    }
+  }
+  set target [mean_arrival $core_flops]
+
+  set port [[block] findBTerm clk]
+  set port_net [$port getNet]
+  set pin [$port getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set root_y [expr {$pin_y - [database_units 2.0]}]
+  set branch 0
+  set core_sink ""
+  foreach iterm [$port_net getITerms] {
+    set sink [$iterm getInst]
+    if {![string match clock_stage* [$sink getName]]} {
+      set core_sink [$sink getName]/[[$iterm getMTerm] getName]
+    }
+    lassign [$sink getLocation] sink_x sink_y
+    lassign [buffer_sinks $port_net [list [list $iterm $sink_x $sink_y]] $clock_root_buffer clock_root_$branch] root
+    [$root getInst] setLocation $pin_x $root_y
+    if {abs($sink_y - $pin_y) > [database_units 60.0]} {
+      set branch_net [[[$root getInst] findITerm Y] getNet]
+      lassign [buffer_sinks $branch_net [list [list $iterm $sink_x $sink_y]] $clock_root_buffer clock_repeater_$branch] repeater
+      [$repeater getInst] setLocation $pin_x [expr {($pin_y + $sink_y) / 2}]
+    }
+    incr branch
+  }
+  puts "eco: $branch clock branches driven from root buffers at the clk pin"
+
+  delay_clock_pin $core_sink $core_flops $target $clock_delay_buffer clock_root_delay
+  dict for {net pins} $stage_flops {
+    delay_clock_pin ${net}_buffer/A $pins $target $clock_delay_buffer ${net}_delay
+  }
+}
+
 # repair timing on the final views
-repair_routed_timing $setup_margin $hold_margin $fill_cells $eco_route_rounds $reports/5_2_eco_drc.rpt
+repair_routed_timing $setup_margin $hold_margin $fill_cells $eco_route_rounds $reports/5_2_eco_drc.rpt \
+  global_routing $clock_root_edits
 set markers [count_markers $reports/5_2_eco_drc.rpt]
 if {$markers > 0} {
   puts "eco: WARNING $markers markers left, see $reports/5_2_eco_drc.rpt"

@@ -24,8 +24,9 @@ if {![grt::have_routes]} {
   error "route: $results/5_1_grt.odb has no global routes"
 }
 
-# route, and stop after 20 rounds
-set route_rounds 20
+# Route, and stop after 15 rounds. The partition's last rounds each took
+# minutes for a few markers, and the ECO stage routes their nets again.
+set route_rounds 15
 detailed_route -output_drc $reports/5_route_drc.rpt -output_maze $results/logs/5_route_maze.log \
   -drc_report_iter_step 5 -droute_end_iter $route_rounds -verbose 1
 

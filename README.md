@@ -79,19 +79,21 @@ floorplan and scan check, the top through its floorplan with the same check,
 and `signoff run --early` on both levels.
 
 The flow runs by stage, and a stage is redone only when the content of its
-inputs changes:
+inputs changes. Every OpenROAD stage runs on seven threads, so that both levels
+can run side by side, and repeats exactly at that count.
 
 ```
 make place-rpc_port                            # synthesis, floorplan, scan, placement
-make views-rpc_port PORT_VIEW_STAGE=3_place    # partition views from the placement
-make place-rpc_top PORT_VIEW_STAGE=3_place     # the top on those views
-make check-floorplan-rpc_port check-floorplan-rpc_top
-make final-rpc_port signoff-rpc_port           # clock tree, routing, GDS, views, sign-off
+make grt-views-rpc_port                        # clock tree, global route, views of it
+make final-rpc_port signoff-rpc_port           # routing, repair, GDS, final views, sign-off
+make final-rpc_top signoff-rpc_top             # the top, then its ECO on the final views
 make check-scan check-xprop check-slvt check-flat-timing check-clocks
 ```
 
-The partition's views default to its final database, so the top's back end
-(`make final-rpc_top signoff-rpc_top`) runs on the routed partition.
+The top is placed and routed on the partition's views at global route, whose
+pins and obstructions are those of the final abstract, and its ECO stage
+(`flow/rpc_top/eco.tcl`) times and repairs it on the final views before the
+final stage. `make signoff` runs all of the above from a clean checkout.
 
 ## Layout of the repository
 
