@@ -20,7 +20,8 @@ proc destroy_marker_wires {report} {
   close $channel
   set names {}
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
-    foreach source $sources {
+    # Split on blanks alone, because the names keep their escaped brackets.
+    foreach source [regexp -all -inline {\S+} $sources] {
       if {[regexp {^net:(.+)$} $source -> name]} {
         lappend names $name
       }

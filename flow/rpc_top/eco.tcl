@@ -12,6 +12,15 @@ source flow/rpc_top/reports.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 
+# Fill every flavour. The filler placer matches each gap to the Vt of its
+# neighbours, and with RVT fill alone the first route stopped on DPL-0050.
+set fill_cells {}
+foreach flavour $::vt_flavours {
+  foreach base {FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_[vt_tag $flavour]
+  }
+}
+
 # open the routed top with the partition's final views
 read_platform {ss ff}
 set_top_threads

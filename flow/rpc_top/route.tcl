@@ -39,6 +39,18 @@ if {[file exists $reports/5_route_drc.rpt]} {
 }
 puts "route: $markers routing markers"
 
+# Fill every flavour. The filler placer matches each gap to the Vt of its
+# neighbours, and with RVT fill alone the first route stopped on DPL-0050.
+set fill_cells {}
+foreach flavour $::vt_flavours {
+  foreach base {FILLER FILLERxp5} {
+    lappend fill_cells ${base}_ASAP7_75t_[vt_tag $flavour]
+  }
+}
+
+# keep the routes before fill
+write_db $results/5_route_unfilled.odb
+
 # fill every gap in the rows
 # Fill goes in after routing and has no metal but the rails, so it cannot
 # break spacing to the new wires.

@@ -92,12 +92,15 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/5_1_grt.stamp
 	$(TOP_ENV) $(OPENROAD) flow/rpc_top/global_route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_1_grt.log
 
 # detailed route and fill
+# The top's detailed route runs on its own, on fourteen threads.
+TOP_ROUTE_THREADS := 14
+
 $(TOP_BUILD)/5_route.stamp: $(TOP_BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/route.tcl $(TOP_BACKEND) $(FLOW_LIB),)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_route.stamp
 	@echo "detailed route: rpc_top"
-	$(TOP_ENV) $(OPENROAD) flow/rpc_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
+	$(TOP_ENV) FLOW_THREADS=$(TOP_ROUTE_THREADS) $(OPENROAD) flow/rpc_top/route.tcl 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
 
 # ECO on the final partition views: markers, then timing
 TOP_FINAL_PARTITION_VIEWS = $(TOP_FINAL_VIEWS)/rpc_port.lef $(foreach corner,ss ff,$(TOP_FINAL_VIEWS)/rpc_port_$(corner).lib)
