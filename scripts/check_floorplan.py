@@ -179,9 +179,12 @@ def is_scan_flop(inst):
 def check_utilization(check, block, settings):
     core = block.getCoreArea()
     core_area = um(block, core.dx()) * um(block, core.dy())
+    # Fill and decap cells of a routed database count as free space.
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
+        if re.match(r"(FILLER|DECAP)", master.getName()):
+            continue
         used += um(block, master.getWidth()) * um(block, master.getHeight())
     utilization = 100.0 * used / core_area
     if check.level == "rpc_port":

@@ -22,6 +22,12 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# The descriptor's PCP and DEI bits and the parser status are not read
+[[allow]]
+what = "unread_input"
+names = ["desc_data[31]", "desc_data[30]", "desc_data[29]", "desc_data[28]", "desc_data[15]", "desc_data[14]", "desc_data[13]", "desc_data[12]", "desc_data[11]", "desc_data[10]", "desc_data[9]", "desc_data[8]"]
+reason = "desc_data[31:28] (PCP and DEI) and [15:8] (parser status) are not read by the classifier; the queue manager takes them from its own copy of the descriptor"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]

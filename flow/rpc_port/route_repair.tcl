@@ -13,8 +13,12 @@ open_stage $results/5_route.odb {ss ff} $::env(FLOW_SDC)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Route the nets of the last markers again, in rounds. The router keeps
-# every other wire and routes only the nets without one.
-set repair_rounds 3
+# every other wire and routes only the nets without one, but it begins
+# again with its first pass over the whole block: 28 nets routed again
+# took the markers from 34 to 1,101 in that pass, at 10 minutes a pass.
+# The repair is therefore off until the markers are fixed at their cause,
+# and the markers go on to the DRC of the GDS.
+set repair_rounds 0
 set repair_route_rounds 10
 set report $reports/5_route_drc.rpt
 set markers [count_markers $report]
@@ -32,23 +36,13 @@ if {$markers > 0} {
   puts "route repair: WARNING $markers markers left, see $report"
 }
 
-# Extract the routed partition, and repair where it misses setup or hold
-# at either corner. The repair times on the extracted wires, which are
-# 20 to 45 ps kinder to setup than the global routes.
-define_process_corner -ext_model_index 0 rcx
-read_extracted $results/5_2_routed.spef
-report_stage $results 5_2_routed
-set worst [expr {min([lindex [corner_slack ss max] 0], [lindex [corner_slack ff min] 0])}]
-if {$worst < 0} {
-  repair_routed_timing $setup_margin $hold_margin $fill_cells $repair_route_rounds \
-    $reports/5_2_repair_timing_drc.rpt extracted
-  set markers [count_markers $reports/5_2_repair_timing_drc.rpt]
-  puts "route repair: timing repair leaves $markers markers"
-}
-
-# report and write
+# Write the database before any extraction, which drops the router's
+# patches from the wires.
 check_placement -verbose
 check_supplies
+save_stage $results 5_2_repair
+
+# report on the extracted wires
+define_process_corner -ext_model_index 0 rcx
 read_extracted $results/5_2_repair.spef
 report_stage $results 5_2_repair
-save_stage $results 5_2_repair

@@ -113,12 +113,12 @@ $(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(PORT_BUILD)/klayout.lyt --lef-files $(PORT_IMAGE_LEFS) --reference-dir $(PORT_BUILD)
 	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=rpc_port -rd in_def=$< \
-	  -rd in_files="$(PORT_GDS_FILES)" -rd seal_file= -rd out_file=$@.new \
+	  -rd in_files="$(PORT_GDS_FILES)" -rd seal_file= -rd out_file=$(PORT_BUILD)/6_final_new.gds \
 	  -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/logs/6_stream.log
 	@if grep -E "^Warning:.*(not found|[Uu]nknown)" $(PORT_BUILD)/logs/6_stream.log; then \
 	  echo "stream: KLayout read the DEF without some of its LEF, see $(PORT_BUILD)/logs/6_stream.log"; exit 1; fi
-	mv $@.new $@
+	mv $(PORT_BUILD)/6_final_new.gds $@
 
 # layout picture of the routed partition
 $(PORT_BUILD)/6_final.png: $(PORT_BUILD)/6_final.def flow/lib/layout_image.py

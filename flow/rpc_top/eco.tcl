@@ -35,11 +35,18 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 estimate_parasitics -global_routing
 report_stage $results 5_2_eco_before
 
+# Both repairs below end in a detailed route, which begins again with its
+# first pass over the whole top. On the partition that pass took 34
+# markers to 1,101, so in this pass the ECO only times the routed top on
+# the final views, and the repairs stay off.
+set eco_route_markers 0
+set eco_repair 0
+
 # route the nets of the last markers again
 set report $reports/5_route_drc.rpt
 set markers [count_markers $report]
 puts "eco: $markers markers after detailed routing"
-if {$markers > 0} {
+if {$eco_route_markers && $markers > 0} {
   remove_fillers
   destroy_marker_wires $report
   set report $reports/5_2_eco_markers_drc.rpt
@@ -103,11 +110,13 @@ set clock_root_edits {
 }
 
 # repair timing on the final views
-repair_routed_timing $setup_margin $hold_margin $fill_cells $eco_route_rounds $reports/5_2_eco_drc.rpt \
-  global_routing $clock_root_edits
-set markers [count_markers $reports/5_2_eco_drc.rpt]
-if {$markers > 0} {
-  puts "eco: WARNING $markers markers left, see $reports/5_2_eco_drc.rpt"
+if {$eco_repair} {
+  repair_routed_timing $setup_margin $hold_margin $fill_cells $eco_route_rounds $reports/5_2_eco_drc.rpt \
+    global_routing $clock_root_edits
+  set markers [count_markers $reports/5_2_eco_drc.rpt]
+  if {$markers > 0} {
+    puts "eco: WARNING $markers markers left, see $reports/5_2_eco_drc.rpt"
+  }
 }
 check_placement -verbose
 check_supplies
