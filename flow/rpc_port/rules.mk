@@ -108,11 +108,11 @@ $(PORT_BUILD)/6_final.def $(PORT_BUILD)/6_final.v: $(PORT_BUILD)/6_final.odb
 # lost with only a warning. The SRAMs have no GDS and stay empty cells.
 PORT_GDS_FILES := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def
+$(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.odb
 	@echo "stream: rpc_port"
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(PORT_BUILD)/klayout.lyt --lef-files $(PORT_IMAGE_LEFS) --reference-dir $(PORT_BUILD)
-	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=rpc_port -rd in_def=$< \
+	GDS_ALLOW_EMPTY='fake(ram|regfile)_.*' klayout -zz -rd design_name=rpc_port -rd in_def=$(PORT_BUILD)/6_final.def \
 	  -rd in_files="$(PORT_GDS_FILES)" -rd seal_file= -rd out_file=$(PORT_BUILD)/6_final_new.gds \
 	  -rd tech_file=$(PORT_BUILD)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(PORT_BUILD)/logs/6_stream.log
@@ -121,8 +121,8 @@ $(PORT_BUILD)/6_final.gds: $(PORT_BUILD)/6_final.def
 	mv $(PORT_BUILD)/6_final_new.gds $@
 
 # layout picture of the routed partition
-$(PORT_BUILD)/6_final.png: $(PORT_BUILD)/6_final.def flow/lib/layout_image.py
-	$(PYTHON_EXE) flow/lib/layout_image.py $< $@ $(PORT_IMAGE_LEFS)
+$(PORT_BUILD)/6_final.png: $(PORT_BUILD)/6_final.odb flow/lib/layout_image.py
+	$(PYTHON_EXE) flow/lib/layout_image.py $(PORT_BUILD)/6_final.def $@ $(PORT_IMAGE_LEFS)
 
 signoff-rpc_port: $(PORT_BUILD)/6_final.gds
 	signoff run signoff/rpc_port.toml -j 6
