@@ -110,12 +110,13 @@ waits at the multicast banks.
      -
    * - E1
      - The set index enters the four way SRAMs. The overflow compare
-       registers its hit together with the hit entry's pool and flags. The
-       VLAN compare registers its hit vector. The multicast bin and a copy of
-       the key beside each way are registered.
+       registers each entry's hit together with that entry's pool and flags.
+       The VLAN compare registers its hit vector. The multicast bin and a
+       copy of the key beside each way are registered.
      -
    * - E2
-     - Each way registers its compare. The VLAN index enters the 64x64 SRAM.
+     - Each way registers its compare. The overflow bucket's lowest hit is
+       picked and registered. The VLAN index enters the 64x64 SRAM.
      - The multicast bin enters the top's input register.
    * - E3
      - The VLAN pool vector is read and the unicast result is resolved.
@@ -142,9 +143,9 @@ so at least two of every three SRAM cycles are free for table access.
 The boundary of the partition is registered on both sides, except
 ``desc_valid`` and ``desc_data``, which go straight to the intake register, and
 ``desc_ready``, which comes straight from it. Each flop table entry is read at
-one edge. The overflow compare therefore registers the pool and flags with the
-hit, and a commit between two stages of a lookup cannot give a mix of an old
-and a new entry.
+one edge. The overflow compare therefore registers every entry's pool and
+flags with its hit, and a commit between two stages of a lookup cannot give a
+mix of an old and a new entry.
 
 Memories
 --------
@@ -422,6 +423,43 @@ by 179.3 um (2.41:1). The partition came out at 2,543 um\ :sup:`2` of placed
 cells, 49.2% of its core with taps and macros, because it holds fewer cells
 than estimated. The top holds 35,640 placed cells of 4,977 um\ :sup:`2`, about
 twice the estimate, most of them in the four policies.
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived again from the routed partition of the first full
+pass (run r10), whose standard cells take 2,809.8 um\ :sup:`2` after scan, the
+clock tree and repair, its taps 51.9 um\ :sup:`2` and its macros
+3,043.0 um\ :sup:`2`. The die keeps the partition's height of 75.6 um, which
+the 42 um SRAMs and the rows under them set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Figure
+   * - Partition core at 54% utilization
+     - (2,809.8 + 51.9 + 3,043.0) / 0.54 = 10,934.6 um\ :sup:`2`
+   * - Core width at a core height of 73.44 um
+     - 148.9 um, so a partition 151.2 um wide (350 sites)
+   * - Partition as built
+     - 158.112 by 75.6 um (366 sites), 51.6% utilized
+   * - Die height, strips, two rows and the channel
+     - 8.640 + 75.6 + 10.776 + 75.6 + 8.664 = 179.28 um
+   * - Die width of revision A, from the bank columns and the 6% strip
+     - 431.568 um, 2.41:1, 77,372 um\ :sup:`2`
+   * - East edge of revision B, 6% of the width further west
+     - 405.674 um, 2.26:1, 72,729 um\ :sup:`2`
+
+The frozen outline is the one built, 158.112 by 75.6 um for the partition
+and 431.568 by 179.28 um for revision A. A partition of 151.2 um would reach
+54%, but every east-west wire of the partition runs in the 30 um band under
+the SRAMs, and at 51.6% that band already took 20 rounds of detailed routing
+and kept 34 markers (r10). The partition therefore stays 2.4 points under
+the target, inside the band of 48 to 60% that the floorplan check allows.
+Revision B keeps the partitions, banks and pins of revision A and ends at
+405.674 um.
 
 Revision B
 ----------

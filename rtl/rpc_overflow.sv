@@ -18,9 +18,11 @@ module rpc_overflow (
   localparam int LEAVES = (DEPTH > 16) ? 32 : ((DEPTH > 8) ? 16 : 8);
   localparam int NODES = 2 * LEAVES - 1;
 
-  logic [55:0]    entry [32];
-  logic [NODES-1:0] node_hit;
-  logic [6:0]     node_select [NODES];
+  logic [55:0]      entry [32];
+  logic [LEAVES-1:0] leaf_hit;
+  logic [6:0]        leaf_select [LEAVES];
+  logic [NODES-1:0]  node_hit;
+  logic [6:0]        node_select [NODES];
 
   // gate the clock of each entry
   for (genvar i = 0; i < 32; i++) begin : g_entry
@@ -48,10 +50,23 @@ module rpc_overflow (
   // read back one entry
   assign read_data = entry[index];
 
-  // compare every entry with the key
+  // Compare every entry with the key in the lookup cycle, and register each
+  // entry's hit with its pool and flags. The lowest hit is picked in the
+  // next cycle, which the result logic spends on aligning the overflow
+  // with the way compares, so a commit after the compare cannot mix an old
+  // and a new entry.
   for (genvar i = 0; i < LEAVES; i++) begin : g_leaf
-    assign node_hit[LEAVES - 1 + i] = entry[i][54] & (entry[i][47:0] == mac);
-    assign node_select[LEAVES - 1 + i] = {entry[i][55], entry[i][53:48]};
+    always_ff @(posedge clk) begin
+      leaf_hit[i] <= lookup & entry[i][54] & (entry[i][47:0] == mac);
+    end
+
+    always_ff @(posedge clk) begin
+      if (lookup)
+        leaf_select[i] <= {entry[i][55], entry[i][53:48]};
+    end
+
+    assign node_hit[LEAVES - 1 + i] = leaf_hit[i];
+    assign node_select[LEAVES - 1 + i] = leaf_select[i];
   end
 
   // Pick the lowest hitting entry in a balanced tree rather than a priority
@@ -61,16 +76,8 @@ module rpc_overflow (
     assign node_select[n] = node_hit[2 * n + 1] ? node_select[2 * n + 1] : node_select[2 * n + 2];
   end
 
-  // register the hit with its pool and flags
-  always_ff @(posedge clk) begin
-    hit <= lookup & node_hit[0];
-  end
-
-  always_ff @(posedge clk) begin
-    if (lookup) begin
-      bypass <= node_select[0][6];
-      pool <= node_select[0][5:0];
-    end
-  end
+  assign hit = node_hit[0];
+  assign bypass = node_select[0][6];
+  assign pool = node_select[0][5:0];
 
 endmodule

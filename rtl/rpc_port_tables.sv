@@ -174,10 +174,14 @@ module rpc_port_tables (
       tbl_rsp_valid <= (start & ~sram_read) | read_wait;
   end
 
+  // The data register loads in every cycle that a flop table or write
+  // request waits, not only in its answering cycle, so that its enable
+  // does not wait for the clear and the grant. It holds the answer once
+  // tbl_rsp_valid rises, because the request stays as it was until then.
   always_ff @(posedge clk) begin
     if (read_wait)
       tbl_rsp_data <= sram_data;
-    else if (start & ~sram_read)
+    else if (pending & ~sram_read)
       tbl_rsp_data <= immediate_data;
   end
 
