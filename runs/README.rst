@@ -108,3 +108,23 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      -
      -
      - M6 reserve removed over the partitions; hold repair unfinished
+   * - `r10 <r10_port_route.rst>`_
+     - rpc_port
+     - sign-off run
+     - -57.8
+     - -1,185.9
+     - -1.1
+     - 0
+     - 34
+     - 2,809.8
+     - M5 straps at 10.8 um; 34 markers left at the straps' via stacks; two RTL paths miss setup
+   * - `r11 <r11_top_route.rst>`_
+     - rpc_top
+     - detailed route
+     - -51.5
+     - -1,222.5
+     - -17.4
+     - 0
+     - 0
+     - 5,606.4
+     - on the partition's global-route views; repair in rounds; routed with no markers

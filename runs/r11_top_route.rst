@@ -1,0 +1,92 @@
+r11: rpc_top on the partition's views, routed to its final database
+===================================================================
+
+This run takes the top from synthesis to its final database and GDS in
+``build/rpc_top``, on the partition of r10. The top was placed and routed on
+the partition's views of its global route (``build/rpc_port/views_grt``),
+whose pins and metal obstructions equal those of the final abstract (the two
+LEFs differ only in implant layers). Stages ran on seven threads beside the
+partition, and the second detailed route on fourteen.
+
+Clock trees
+-----------
+
+With the partition's tree in its views (250 ps of insertion at SS), the
+top's register tree is balanced against the partitions' own flops, so the
+top's flops arrive at a mean of 559 ps at SS::
+
+   clk: 5859 top registers
+     SS late    min  518.7 max  633.3 mean  559.3 skew 114.7 ps
+     SS ports   min  544.9 max  633.3, farthest  74.0 ps from the mean
+   u_port3/clk   pin SS  265.7 FF  152.9, registers SS  516.0 FF  310.4
+   u_port0/clk   pin SS  314.3 FF  180.6, registers SS  564.6 FF  338.2
+
+The one port register outside 30 ps of the mean is ``core_rst_n_reg``
+(636 ps), which sits in the north strip over ``u_port1`` on a late leaf.
+The partitions' registers lie within 68 ps of the mean, as the budgets
+require (``u_port3`` is the farthest, 43.3 ps early).
+
+The clk port drives the two pass-through trees and the register tree
+directly, 45 fF over the height of the die, which gives its net a 192 ps
+edge at SS::
+
+   3   45.06  192.56  108.41  108.41 ^ clk (in)
+
+An ECO that drives each branch from a root buffer at the pin and trims the
+trees back to their mean is written (``flow/rpc_top/eco.tcl``), and was
+checked on the clock-tree database, where it took the port's delay from
+108 ps to 8 ps and left the register mean at 561.5 ps. It is not applied in
+this pass, for the reason under ECO below.
+
+Global route
+------------
+
+Repair runs in two rounds, each legalized and routed again from scratch,
+in place of the incremental hold repair that did not finish in r09. No
+round overflowed::
+
+   Total          6176287       1075549           17.41%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - WNS SS
+     - TNS SS
+     - hold FF
+   * - clock tree stage
+     - -22.2 ps
+     - -92.3 ps
+     - +13.2 ps
+   * - global route, before repair
+     - -159.0 ps
+     - -8,485.4 ps
+     - +0.2 ps
+   * - after round 1
+     - -158.9 ps
+     - -1,753.3 ps
+     - -3.4 ps
+   * - after round 2
+     - -51.5 ps
+     - -1,222.5 ps
+     - -17.4 ps
+
+Before repair the worst path ran from the register bridge to the AXI read
+data, through a 48 fF wire that the global router laid on a low layer
+(386 ps in one OR4x1 stage). The worst paths after repair are in the
+multicast request queues (``u_bitmap.g_queue[2].u_queue.entry_bin[0][9]_reg``
+to ``count[1]_reg``, -51.5 ps), and hold misses are between AXI registers.
+
+Detailed route
+--------------
+
+The first detailed route reached no markers in ten rounds (1 h 55 min)::
+
+   18539 3978 3475 412 100 100 13 1 1 0
+   route: 0 routing markers
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+It then stopped in fill, before it saved its database, because the top's
+fill list named the RVT fillers alone. The stage now fills every flavour
+and writes the routed database before fill. The second route ran on
+fourteen threads.
