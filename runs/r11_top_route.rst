@@ -90,3 +90,52 @@ It then stopped in fill, before it saved its database, because the top's
 fill list named the RVT fillers alone. The stage now fills every flavour
 and writes the routed database before fill. The second route ran on
 fourteen threads.
+The second route followed the first exactly, round for round, in 1 h 39 min
+with no marker left::
+
+   18539 3978 3475 412 100 100 13 1 1 0
+   route: 0 routing markers
+
+ECO and final
+-------------
+
+The ECO stage read the routed top with the partition's final views and
+timed it on global-route parasitics. Its repairs (the clock root buffers and
+setup and hold repair) are off in this pass: each ends in a detailed route
+that begins with a full first pass, which on the partition took 34 markers to
+1,101 (r10). The final stage extracted the top with the platform's rules::
+
+   report: 5_2_eco
+   ss   setup WNS    -51.6 ps TNS    -1213.1 ps   hold WNS      6.4 ps
+   ff   setup WNS    168.2 ps TNS        0.0 ps   hold WNS    -17.2 ps
+   report: 6_final
+   ss   setup WNS    -52.6 ps TNS     -386.6 ps   hold WNS     -7.8 ps
+   ff   setup WNS    153.9 ps TNS        0.0 ps   hold WNS     -4.2 ps
+
+The GDS holds the partition's own GDS for each copy (223 cells).
+
+The project's own checks
+------------------------
+
+Flat timing in sta (``make check-flat-timing``: both final netlists linked,
+the partition's SPEF read for each copy with ``-path``) gave::
+
+   flat: slow setup WNS -57.8 ps TNS -5126.7 ps negative
+   flat: slow hold WNS -29.6 ps TNS -5552.4 ps negative
+   flat: fast setup WNS 286.1 ps TNS 0.0 ps met
+   flat: fast hold WNS -39.3 ps TNS -4902.4 ps negative
+
+The worst setup path is the partition's overflow path of r10. The worst hold
+paths cross the boundary, from ``u_port3/lkp_tagged_reg`` to
+``g_policy[3].u_policy.entry[2][75]_reg``, which the top times against the
+partition's view with a better clock-to-output than flat timing finds. sta
+also reported 1,141 drivers without parasitics in the flat session, not
+looked into. The flat clock report (``scripts/clock_report.tcl`` at SS)::
+
+   clocks: clk top: 5859 registers, insertion 492.5 ps (limit 350) over, arrivals 464.8 to 582.7 ps, skew 117.9 ps
+   clocks: clk top port registers: 1442, furthest 64.9 ps from the mean (limit 47.1) over
+   clocks: clk u_port0: 3507 registers, clk pin at 245.6 ps, insertion 210.8 ps (limit 200) over, skew 43.0 ps
+   clocks: axi_clk top port registers: 115, furthest 2.3 ps from the mean (limit 94.3) met
+
+The SLVT share of the final netlists is 6.3% for ``rpc_port`` and 8.8% for
+``rpc_top`` (``make check-slvt``).

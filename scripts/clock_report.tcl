@@ -30,10 +30,11 @@ set tag [dict get $corner_tags $corner]
 # Final netlists and parasitics of both levels
 set top_netlist [first_existing "top netlist" [list [setting FLAT_TOP_NETLIST build/rpc_top/6_final.v]]]
 set port_netlist [first_existing "partition netlist" [list [setting FLAT_PORT_NETLIST build/rpc_port/6_final.v]]]
+set suffix [string tolower $tag]
 set top_spef [first_existing "top SPEF" [list [setting FLAT_TOP_SPEF ""] \
-  build/signoff/rpc_top/parasitics/$corner.spef build/rpc_top/6_final_$corner.spef build/rpc_top/6_final.spef]]
+  build/rpc_top/6_final_$suffix.spef build/rpc_top/6_final.spef build/signoff/rpc_top/parasitics/$tag.spef]]
 set port_spef [first_existing "partition SPEF" [list [setting FLAT_PORT_SPEF ""] \
-  build/signoff/rpc_port/parasitics/$corner.spef build/rpc_port/6_final_$corner.spef build/rpc_port/6_final.spef]]
+  build/rpc_port/6_final_$suffix.spef build/rpc_port/6_final.spef build/signoff/rpc_port/parasitics/$tag.spef]]
 set sdc flow/constraints/rpc_top.sdc
 
 # Liberty of the corner

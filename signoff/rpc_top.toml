@@ -29,6 +29,17 @@ lef = "build/rpc_port/views/rpc_port.lef"
 gds = "build/rpc_port/6_final.gds"
 lib = { slow = "build/rpc_port/views/rpc_port_ss.lib", typical = "build/rpc_port/views/rpc_port_tt.lib", fast = "build/rpc_port/views/rpc_port_ff.lib" }
 
+# AXI4-Lite: word addresses and the two responses that the slave gives
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word at a word address, so the byte offset in address bits 1 and 0 is not read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY (00) or SLVERR (10) only, so bit 0 of each response is always 0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_out*"]
