@@ -120,11 +120,11 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - M5 straps at 10.8 um; 34 markers left at the straps' via stacks; two RTL paths miss setup
    * - `r11 <r11_top_route.rst>`_
      - rpc_top
-     - detailed route
-     - -51.5
-     - -1,222.5
-     - -17.4
+     - sign-off run
+     - -52.6
+     - -386.6
+     - -7.8
      - 0
      - 0
      - 5,606.4
-     - on the partition's global-route views; repair in rounds; routed with no markers
+     - routed with no markers on the partition's global-route views; IR, slack, LVS and clocks fail

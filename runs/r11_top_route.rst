@@ -139,3 +139,53 @@ looked into. The flat clock report (``scripts/clock_report.tcl`` at SS)::
 
 The SLVT share of the final netlists is 6.3% for ``rpc_port`` and 8.8% for
 ``rpc_top`` (``make check-slvt``).
+
+Sign-off
+--------
+
+``signoff run signoff/rpc_top.toml -j 8 --record`` on this database, with the
+partition's run of r10 beside it::
+
+   FAIL  slack        29 of 36 items passed
+           fail setup/func/SS: -0.052563 ns (at least 0), u_bridge.access_addr[2]_reg/QN to u_axil.xfer_rdata[12]_reg/D; 34 of 13180 endpoints miss
+           fail hold/func/SS: -0.007827 ns (at least 0), u_axil.xfer_rdata[29]_reg/QN to s_axi_rdata[29]_reg/D
+           fail hold/func/FF: -0.004229 ns (at least 0), u_port3/lkp_vlan_pools[26] to g_policy[3].u_policy.entry[1][37]_reg/D
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 19.709 % (at most 1.5), 138 mV at delaybuf_34_clk (246.888, 94.5)
+           fail drop/VSS: 3.2937 % (at most 1.5), 23.1 mV at u_port2 (81.204, 46.467)
+   FAIL  clocks       11 of 16 items passed
+           fail port_skew/func/SS/clk: 0.064757 ns (at most 0.04715), core_rst_n_reg/CLK at 0.5574, mean 0.4926
+           fail slew/func/TT: 147.09 ps (at most 60), tbl_req_valid[2]_reg/CLK; 1 of 6019 pins over
+   FAIL  electrical   1 of 13 items passed
+           fail slew/func/SS: 6144 pins over; worst u_bitmap.g_row[1].entry_data[2][40]_reg/SE 284.2 ns (at most 0.32)
+   FAIL  lvs          6 of 7 items passed
+           fail shorts: 3 shorts: g_policy[2].u_policy.lkp_pool[2] to g_policy[2].u_policy.lkp_pool[3] to net11621 to net11623, ...
+   FAIL  equiv        5 of 6 items passed
+           fail macros: 8 of 1184 macro inputs differ from the synthesised netlist: u_port0/scan_in[0], ...
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 408 of 5954 registers' next states differ from the RTL: g_policy[0].u_policy.e6_other_match[0], ...
+   FAIL  macros       10 of 11 items passed
+           fail lef/rpc_port: 11 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   FAIL  structure    4 of 6 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  power        4 of 4 items passed
+   SIGNOFF FAIL rpc_top (not signed off): 20 passed; failed: equiv, rtl, structure, macros, ir, lvs, slack, clocks, electrical, levels
+
+The power check counts each partition at the 36.43 mW of its own run, so the
+drop of review item S1 is now judged on the full current, and it fails. The
+top draws 192.2 mW. The drop on VDD is six times that on VSS, with the worst
+point at a clock buffer in the horizontal channel, which points at the VDD
+grid's joins there. The structure misses (AXI address bits 1 and 0 unread,
+bit 0 of each response constant) are by the specification and are now
+allowed in the configuration. The scan shift simulation passed through all
+nine chains of the final netlists (6,019 top flops and the partitions'
+chains). The abstract differs from the final one only in implant
+obstructions; the next pass places the top on the final abstract.
+
+What failed or went unchecked
+-----------------------------
+
+The LVS shorts, the 408 registers that differ from the RTL and the VDD drop
+are not diagnosed yet. The ECO's repairs and the clock root buffers were not
+applied. The 1,141 drivers that flat timing found without parasitics were
+not looked into. Every miss stands in ``signoff/pending``.

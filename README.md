@@ -14,10 +14,10 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 Figures come from commit `9a0bc88` (layouts, flow and the RTL before the
 freeze) and the runs named in the last column, recorded in
-[runs/](runs/README.rst). The partition's routed figures come from its full
-sign-off run of r10; the top's come from its own stage reports (r11), since
-its sign-off run has not been made. Every SRAM timing figure is an estimate,
-because both macros have a typical view only.
+[runs/](runs/README.rst). The routed figures come from the full sign-off runs
+of both levels (r10, r11) and the project's own checks on the final
+layouts. Every SRAM timing figure is an estimate, because both macros have a
+typical view only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -27,14 +27,19 @@ because both macros have a typical view only.
 | `rpc_top` cells of its own | about 16,000 | 37,069 synthesized, 35,443 at global route plus 6,456 taps | r03, r11 |
 | `OVERFLOW_DEPTH` | 8 to 32, nearest 22,000 cells | 32 | r01 |
 | `rpc_port` setup, hold at sign-off | no negative slack | -57.8 ps at SS, -1.1 ps at FF | r10 |
-| `rpc_top` setup, hold at global route | no negative slack | -51.5 ps at SS, -17.4 ps at FF | r11 |
+| `rpc_top` setup, hold at sign-off | no negative slack | -52.6 ps at SS, -7.8 ps at SS, -4.2 ps at FF | r11 |
+| Flat timing, both levels | no negative slack | setup -57.8 ps at SS, hold -29.6 ps at SS and -39.3 ps at FF | r11 |
 | Partition utilization | 54% | 51.6% routed (fill left out) | r10 |
 | Outline | about 2.4:1 | 431.568 by 179.28 um (2.41:1), frozen | r10 |
 | Channels between partitions | at most 12 um | 11.7 and 10.8 um | r03 |
-| SLVT share | at most 25% | 6.3% (`rpc_port` final), 8.8% (`rpc_top` at global route) | r10, r11 |
+| SLVT share | at most 25% | 6.3% (`rpc_port`), 8.8% (`rpc_top`), final netlists | r10, r11 |
 | Static IR drop, partition | 1.5% | 0.91% (6.4 mV) at 36.4 mW | r10 |
+| Static IR drop, top, with each partition's 36.4 mW | 1.5% | VDD 19.7% (138 mV), VSS 3.3% | r11 |
 | Partition clock | skew at ports, slew within 60 ps | port skew 20.9 ps, skew 40.0 ps, slew 50.3 ps, insertion 238 ps | r10 |
 | DRC and LVS, partition | clean | 6 DRC errors and 7 shorts, from 34 routing markers | r10 |
+| DRC and LVS, top | clean | DRC passes, LVS finds 3 shorts with no routing marker left | r11 |
+| Power at the bench's workload | | `rpc_port` 36.4 mW, `rpc_top` 192.2 mW with its partitions | r10, r11 |
+| Clocks, flat layout at SS | port registers within 47 ps of the mean | 64.9 ps; top insertion 492.5 ps, partitions 211 to 215 ps | r11 |
 | Mutants | 85% of 30, 70% of 20 in control | `rpc_top` 29 of 30 and 20 of 20, `rpc_port` 30 of 30 and 16 of 20 | r06, r10 |
 | Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r06, r10 |
 | Revision B | east edge 6% west | not started | |
@@ -43,24 +48,25 @@ because both macros have a typical view only.
 
 Closed: the specification and reference model, the full RTL of both levels,
 the self-checking testbench (all eleven runs pass), constraints of both levels
-and modes, the partition's full pass (clock tree, routing, GDS, hand-off
-views) with a full sign-off run, and the top's clock trees, global route and
-detailed route on the partition's views. The scan shift simulation passes
-through every chain of the partition's final netlist and of the top's placed
-netlist, and the four-state simulation finds no unknown control output after
-reset. The RTL is frozen (below), and the outline is derived in the plan.
+and modes, and the first full pass of both levels: clock trees, routing, GDS,
+the partition's hand-off views, and a full sign-off run of each level. The
+project's own checks ran on the final layouts: the scan shift through every
+chain of both final netlists, the four-state simulation, flat timing across
+the hierarchy, the flat clock report, the SLVT share and the floorplan check.
+The RTL is frozen (below), and the outline is derived in the plan.
 
-Open: the partition's sign-off run fails on routing, DRC, LVS, slack and slew
-(r10). Its 34 routing markers lie at the via stacks of the M5 straps, and two
-RTL paths miss setup at SS by 58 and 52 ps; the frozen RTL fixes both paths,
-and the next floorplan must keep cells from under the stacks. The top's final
-stage, GDS and sign-off run, flat timing across the hierarchy, the clock
-report of the flat layout and the top's SLVT share on its final netlist have
-not been run. The top misses setup by 51.5 ps and hold by 17.4 ps at global
-route, and its clk port drives 45 fF unbuffered (a 192 ps edge); the ECO
-that buffers it is written and checked on the clock-tree database but not
-applied (r11). The clock insertion of both levels is over the caps of the
-design review. Revision B has not started. Every miss stands in
+Open: both sign-off runs fail. The partition fails routing, DRC, LVS, slack
+and slew (r10). Its 34 routing markers lie at the via stacks of the M5
+straps, and two RTL paths miss setup at SS by 58 and 52 ps; the frozen RTL
+fixes both paths, and the next floorplan must keep cells from under the
+stacks. The top (r11) fails IR drop (VDD 19.7%), setup (-52.6 ps) and hold
+(-7.8 ps), slew on the scan enable pins, the skew of one port register, three
+shorts in LVS, equivalence and RTL matching at the partitions' stitched scan
+inputs and in 408 policy registers, and the partition's own verdict. Its clk
+port drives 45 fF unbuffered; the ECO that buffers it is written and checked
+on the clock-tree database but not applied. Flat timing misses hold across
+the boundary by up to 39.3 ps. The clock insertion of both levels is over the
+caps of the design review. Revision B has not started. Every miss stands in
 `signoff/pending`. Nothing is signed off.
 
 ## RTL freeze
