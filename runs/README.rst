@@ -123,7 +123,7 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - sign-off run
      - -52.6
      - -386.6
-     - -7.8
+     - -4.2
      - 0
      - 0
      - 5,606.4
