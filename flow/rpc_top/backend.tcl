@@ -71,3 +71,15 @@ proc keep_in_west_strip {} {
   }
   puts "place: $added more buffers in the west strip"
 }
+
+# hold in the shift mode
+# The functional SDC holds scan_en at 0, so that repair never sees the scan
+# paths, and five of them missed hold by 4.5 ps at FF in the shift mode
+# (r19). Hold is repaired again with the shift mode's SDC, which defines
+# every clock, case and port delay that the functional SDC defines, and the
+# functional SDC is then read back over it.
+proc repair_shift_hold {margin} {
+  read_constraints [file rootname $::env(FLOW_SDC)]_shift.sdc
+  repair_timing -hold -hold_margin $margin
+  read_constraints $::env(FLOW_SDC)
+}

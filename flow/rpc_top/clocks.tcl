@@ -70,9 +70,15 @@ proc hang_on_leaf {inst pin clock} {
   }
 
   # copy it beside the pin
-  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]
-  set buffer [odb::dbInst_create [block] [$nearest getMaster] ${name}_clock_buffer]
-  set net [odb::dbNet_create [block] ${name}_clock]
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]_clock
+  set base $name
+  set suffix 1
+  while {[[block] findInst ${name}_buffer] ne "NULL" || [[block] findNet $name] ne "NULL"} {
+    set name ${base}_$suffix
+    incr suffix
+  }
+  set buffer [odb::dbInst_create [block] [$nearest getMaster] ${name}_buffer]
+  set net [odb::dbNet_create [block] $name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
@@ -104,7 +110,12 @@ proc flop_clock_pins {clock} {
 
 # Delay the clock into one pin by a chain of buffers beside it, until the
 # mean arrival at a set of clock pins comes within half a stage of a
-# target. The chain grows at the pin, so a second call adds to it.
+# target. A stage that would overshoot the target by more than the chain
+# falls short of it is taken out again. The chain grows at the pin, so a
+# second call adds to it, and it starts from the stage delay that the call
+# before measured: with no step known, the second call added a whole stage
+# to axi_clk's chain 7 ps short of its target and left it 24 ps over (r19).
+set ::clock_delay_steps [dict create]
 proc delay_clock_pin {pin sinks target buffer_cell name} {
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
   lassign [[$iterm getInst] getLocation] x y
@@ -112,6 +123,10 @@ proc delay_clock_pin {pin sinks target buffer_cell name} {
   estimate_parasitics -placement
   set arrival [mean_arrival $sinks]
   set step 0.0
+  if {[dict exists $::clock_delay_steps $pin]} {
+    set step [dict get $::clock_delay_steps $pin]
+  }
+  set first $arrival
   set stages 0
   while {$stages < 40 && $arrival + $step / 2 < $target} {
     set suffix 1
@@ -123,8 +138,34 @@ proc delay_clock_pin {pin sinks target buffer_cell name} {
     estimate_parasitics -placement
     set later [mean_arrival $sinks]
     set step [expr {$later - $arrival}]
+    if {$later - $target > $target - $arrival} {
+      # the stage overshoots by more than the chain was short: take it out
+      set buffer ""
+      foreach driver [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getITerms] {
+        if {[$driver isOutputSignal]} {
+          set buffer [$driver getInst]
+        }
+      }
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach load [$output getITerms] {
+        if {[$load isInputSignal]} {
+          $load disconnect
+          $load connect $input
+        }
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      dict set ::clock_delay_steps $pin $step
+      puts [format "cts: a stage of %.1f ps overshoots %s's target, taken out" $step $pin]
+      break
+    }
     set arrival $later
     incr stages
+  }
+  if {$stages > 0} {
+    dict set ::clock_delay_steps $pin [expr {($arrival - $first) / $stages}]
   }
   puts [format "cts: %s delayed by %d more stages, its flops at %.1f ps for %.1f ps" \
     $pin $stages $arrival $target]
@@ -227,4 +268,29 @@ proc build_line_tree {net_name leaves branch_cell leaf_cell {axis x}} {
     buffer_sinks $net $quarters $branch_cell ${net_name}_half_$half_index
   }
   puts "cts: $net_name on a line tree of $count leaves"
+}
+
+# Return the names of the flops whose clock pin stands further than a
+# distance, in database units, from the driver of its clock net.
+proc far_clock_flops {reach} {
+  set far {}
+  foreach inst [[block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+          lappend far [$inst getName]
+        }
+      }
+    }
+  }
+  return $far
 }

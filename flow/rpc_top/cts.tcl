@@ -139,12 +139,15 @@ puts "cts: $branch clock branches driven from root buffers at the clk pin"
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 
-# double the trunk's width and spacing from M4 up
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+# double the trunk's spacing from M4 up
+# The rule keeps the minimum width: M4 to M7 forbid a wire whose width is an
+# even multiple of the minimum (M4.W.3 and its kin), and the trunk's wires
+# of twice the width left two M4.W.3 markers beside the clk pin (r19).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
 }
-puts "cts: [llength $trunk_nets] trunk nets on double width and spacing"
+puts "cts: [llength $trunk_nets] trunk nets on double spacing"
 
 # delay the register tree to the partitions' flops
 # Each partition's flops arrive at its pin's arrival plus the insertion
@@ -203,6 +206,19 @@ foreach pass {1 2} {
   check_placement -verbose
 }
 
+# give the flops far from their leaf a leaf of their own
+# core_rst_n_reg stands under the rst_n pin in the north strip, and the tree
+# builder hung it on a leaf buffer 87 um away in the top region, so that its
+# clock pin's slew reached 84.5 ps at TT (r19). Each flop further than 40 um
+# from the driver of its clock net gets a copy of the nearest leaf buffer
+# beside it, fed from that leaf's own input.
+set far_flops [far_clock_flops [database_units 40.0]]
+foreach name $far_flops {
+  hang_on_leaf [[block] findInst $name] CLK clk
+}
+puts "cts: [llength $far_flops] flops far from their leaf on leaves of their own"
+detailed_placement -max_displacement {80 45}
+
 # time the balanced tree
 read_constraints $::env(FLOW_SDC)
 estimate_parasitics -placement
@@ -211,6 +227,7 @@ report_stage $results 4_cts_before_repair
 # repair setup, then hold with a margin, at both corners
 repair_timing -setup -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+repair_shift_hold $hold_margin
 keep_in_west_strip
 
 # legalize the repair

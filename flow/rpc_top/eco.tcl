@@ -65,32 +65,28 @@ lassign [corner_slack ss max] setup_swapped
 lassign [corner_slack ff min] hold_swapped
 puts [format "eco: after Vt swaps, setup %.1f ps at SS, hold %.1f ps at FF" $setup_swapped $hold_swapped]
 
+# hold in the shift mode
+# The scan paths' hold is timed with the shift mode's SDC, which repair at
+# global route already used; routed, five of them came 19 ps below their
+# estimate and missed by 4.5 ps at FF (r19).
+read_constraints [file rootname $::env(FLOW_SDC)]_shift.sdc
+lassign [corner_slack ff min] shift_hold_swapped
+read_constraints $::env(FLOW_SDC)
+puts [format "eco: shift mode, hold %.1f ps at FF" $shift_hold_swapped]
+
 # find the flops whose clock comes from far away
-# core_rst_n_reg stands under the rst_n pin in the north strip, and the tree
-# builder hung it on a leaf buffer 87 um away in the top region, so its
-# clock pin's slew reached 77 ps at TT (t18). Each such flop gets a copy of
-# the nearest leaf buffer beside it.
+# The clock tree stage gives each such flop a leaf of its own; repair and
+# legalization after it can move a flop away again, and each such flop gets
+# a copy of the nearest leaf buffer beside it here.
 set far_reach [database_units 40.0]
-set far_flops {}
-foreach inst [[block] getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lassign [[$iterm getInst] getLocation] driver_x driver_y
-      lassign [$inst getLocation] x y
-      if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
-        lappend far_flops [$inst getName]
-      }
-    }
-  }
-}
+set far_flops [far_clock_flops $far_reach]
 puts "eco: [llength $far_flops] flops clocked from over [microns $far_reach] um away"
 set clock_edits {
   foreach name $::far_flops {
     hang_on_leaf [[block] findInst $name] CLK clk
+  }
+  if {$::shift_hold_swapped < $::hold_margin / 2.0} {
+    repair_shift_hold [expr {$::hold_margin / 2.0}]
   }
 }
 
@@ -98,7 +94,7 @@ set clock_edits {
 # This ECO is kept only if its own nets route clean. Every net that it
 # does not touch keeps its wiring exactly.
 set eco_kept 0
-if {$setup_swapped < 0 || $hold_swapped < 0 || [llength $far_flops] > 0} {
+if {$setup_swapped < 0 || $hold_swapped < 0 || $shift_hold_swapped < 0 || [llength $far_flops] > 0} {
   if {[catch {repair_incremental [expr {$hold_margin / 2.0}] $fill_cells $eco_route_rounds \
       $reports/5_2_eco_drc.rpt $clock_edits} eco_kept]} {
     puts "eco: repair failed: $eco_kept"

@@ -48,12 +48,16 @@ proc split_groups {groups most} {
 }
 
 # Buffer a port's net held constant by case analysis, which repair leaves
-# alone: leaf buffers for the sinks of each tile, branch buffers for the
-# leaves of each group of four by four tiles, and a root buffer at the pin
-# for the branches. A leaf drives at most 24 sinks and a branch 12 leaves:
-# with one leaf a tile, the tiles of the top region's policy registers held
-# up to several hundred SE pins each and reached 1.7 ns of slew (r18).
-proc buffer_held_net {name leaf_cell branch_cell tile {leaf_fanout 24} {branch_fanout 12}} {
+# alone: leaf buffers for the sinks of each tile, and levels of branch
+# buffers above them up to a single top branch, which a root buffer at the
+# pin drives. A leaf drives at most 24 sinks of a tile, a first-level branch
+# at most 12 leaves of two by two tiles, and each level above at most four
+# branches of a square twice as wide as the level below. With one leaf a
+# tile, the tiles of the top region's policy registers held up to several
+# hundred SE pins each and reached 1.7 ns of slew (r18); with squares four
+# times as wide at each level and 12 branches a buffer, the second level's
+# nets spanned 320 um and their far pins reached 648 ps (r19).
+proc buffer_held_net {name leaf_cell branch_cell tile {leaf_fanout 24} {branch_fanout 12} {upper_fanout 4}} {
   set net [[block] findNet $name]
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -69,15 +73,16 @@ proc buffer_held_net {name leaf_cell branch_cell tile {leaf_fanout 24} {branch_f
     incr count
   }
   set branches $leaves
-  set side [expr {4 * $tile}]
+  set side [expr {2 * $tile}]
   set level 0
-  while {[llength $branches] > $branch_fanout || $level == 0} {
+  while {[llength $branches] > 1 || $level == 0} {
+    set most [expr {$level == 0 ? $branch_fanout : $upper_fanout}]
     set inputs {}
-    foreach group [split_groups [tile_groups $branches $side] $branch_fanout] {
+    foreach group [split_groups [tile_groups $branches $side] $most] {
       lappend inputs [drive_sinks $net $group $branch_cell ${name}_branch_${level}_[llength $inputs]]
     }
     set branches $inputs
-    set side [expr {4 * $side}]
+    set side [expr {2 * $side}]
     incr level
   }
   lassign [drive_sinks $net $branches $branch_cell ${name}_root] root

@@ -54,6 +54,7 @@ foreach round {1 2} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
+  repair_shift_hold $hold_margin
   keep_in_west_strip
   detailed_placement -max_displacement {80 45}
   check_placement -verbose

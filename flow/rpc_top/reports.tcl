@@ -1,16 +1,25 @@
 # rpc_top stage reports
 
-# Return the insertion delay that the partition's view gives at a corner,
-# as the late rise of its max_clock_tree_path arc, in ps.
+# Return the mean insertion delay that the partition's view gives at a
+# corner, in ps, as the middle of the rise of its min_clock_tree_path and
+# max_clock_tree_path arcs. The max arc alone is the latest register: at SS
+# it gave 218 ps where the flat clock report found the partition's registers
+# at a mean of 177 ps from the pin (r19), and the top's register tree was
+# delayed 40 ps too far to meet it. The middle of the two arcs is 183 ps.
 proc partition_insertion {corner} {
   global partition partition_views
   set channel [open $partition_views/${partition}_$corner.lib r]
   set text [read $channel]
   close $channel
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-    error "reports: no insertion delay in $partition_views/${partition}_$corner.lib"
+  set values {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "reports: no $kind insertion delay in $partition_views/${partition}_$corner.lib"
+    }
+    lappend values $value
   }
-  return $value
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 proc spread {values} {

@@ -14,7 +14,7 @@ TOP_RTL := rtl/rpc_pkg.sv rtl/rpc_sram_256x64.sv rtl/rpc_sram_64x64_2p.sv \
   rtl/rpc_mc_arbiter.sv rtl/rpc_mc_bank.sv rtl/rpc_mc_bitmap.sv \
   rtl/rpc_policy.sv rtl/rpc_pool_config.sv rtl/rpc_axil.sv \
   rtl/rpc_reg_bridge.sv rtl/rpc_top.sv
-TOP_SDC_FILES = $(TOP_SDC) flow/constraints/rpc_top_budgets.sdc flow/constraints/rpc_environment.sdc
+TOP_SDC_FILES = $(TOP_SDC) flow/constraints/rpc_top_shift.sdc flow/constraints/rpc_top_budgets.sdc flow/constraints/rpc_environment.sdc
 TOP_PARTITION_VIEWS = $(TOP_VIEWS)/rpc_port.lef $(foreach corner,ss ff,$(TOP_VIEWS)/rpc_port_$(corner).lib)
 TOP_SETUP = flow/rpc_top/setup.tcl flow/rpc_top/views.tcl
 # An empty die width keeps revision A's outline.
