@@ -88,9 +88,13 @@ $(eval $(call top_handoff,rpc_top,$(TOP_BUILD)))
 
 # Revision B of the top, once its final database is there. It has no
 # rules of its own here, so its final files are taken as they stand.
+# Revision B's own layout run sets TOP_BUILD to its folder, and the rules
+# of revision A's views then already cover it.
 HANDOFF_REVISION_B := $(wildcard $(TOP_B_BUILD)/6_final.odb)
 ifneq ($(HANDOFF_REVISION_B),)
+ifneq ($(abspath $(TOP_B_BUILD)),$(abspath $(TOP_BUILD)))
 $(eval $(call top_handoff,rpc_top_b,$(TOP_B_BUILD)))
+endif
 endif
 
 .PHONY: handoff handoff-manifest handoff-views-rpc_top

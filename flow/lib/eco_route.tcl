@@ -593,6 +593,7 @@ proc repair_incremental {hold_margin fill_cells route_rounds drc_report {edits {
   global_connect
   set differing [changed_wires $hashes_before [wire_hashes] $targets]
   puts "eco: $markers markers on [llength $targets] routed nets, [llength $differing] other wires changed"
+  set ::eco_incremental [dict create changed $changed differing [llength $differing] markers $markers]
   return [expr {$changed == 0 && [llength $differing] == 0 && $markers == 0}]
 }
 
@@ -678,8 +679,14 @@ proc reroute_markers {drc_report out_report route_rounds halo} {
       [expr {[database_units $x2] + $reach}] [expr {[database_units $y2] + $reach}]]
     set covers_pin 0
     foreach net $marker_nets {
+      set pins {}
       foreach iterm [$net getITerms] {
-        set pin [$iterm getBBox]
+        lappend pins [$iterm getBBox]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getBBox]
+      }
+      foreach pin $pins {
         if {[$pin xMin] < [lindex $box 2] && [lindex $box 0] < [$pin xMax] &&
             [$pin yMin] < [lindex $box 3] && [lindex $box 1] < [$pin yMax]} {
           set covers_pin 1

@@ -8,8 +8,9 @@ PORT_BUILD ?= $(BUILD)/rpc_port
 
 # revision B: the same flow inside the narrower outline
 TOP_B_DIE_WIDTH := 405.672
-final-rpc_top_b:
-	$(MAKE) final-rpc_top TOP_BUILD=$(TOP_B_BUILD) TOP_DIE_WIDTH=$(TOP_B_DIE_WIDTH)
+# Its pins come from revision A's final DEF.
+final-rpc_top_b: $(TOP_BUILD)/6_final.def
+	$(MAKE) final-rpc_top TOP_BUILD=$(TOP_B_BUILD) TOP_DIE_WIDTH=$(TOP_B_DIE_WIDTH) TOP_PIN_REFERENCE=$(TOP_BUILD)/6_final.def
 
 # north, south and west pins in place, east pins moved with the edge
 check-pins-b: $(TOP_BUILD)/6_final.odb $(TOP_B_BUILD)/6_final.odb
@@ -18,3 +19,25 @@ check-pins-b: $(TOP_BUILD)/6_final.odb $(TOP_B_BUILD)/6_final.odb
 # partition cells equal to the partition's GDS, placed as in revision A
 check-partitions-b: $(TOP_B_BUILD)/6_final.gds $(PORT_BUILD)/6_final.gds $(TOP_BUILD)/6_final.gds
 	$(PYTHON_EXE) scripts/match_partitions.py $^
+
+# the project's own checks on revision B's final layout
+.PHONY: check-flat-timing-b check-clocks-b check-scan-b check-slvt-b check-floorplan-b checks-b
+checks-b: check-pins-b check-partitions-b check-flat-timing-b check-clocks-b check-scan-b check-slvt-b check-floorplan-b
+
+TOP_B_FLAT = FLAT_TOP_NETLIST=$(TOP_B_BUILD)/6_final.v FLAT_TOP_SPEF=$(TOP_B_BUILD)/6_final.spef
+
+check-flat-timing-b:
+	FLAT_CORNER=slow PYTHON_EXE=$(PYTHON_EXE) $(TOP_B_FLAT) FLAT_STITCHED_SPEF=$(BUILD)/flat/rpc_top_b_ss.spef $(STA) scripts/flat_timing.tcl
+	FLAT_CORNER=fast PYTHON_EXE=$(PYTHON_EXE) $(TOP_B_FLAT) FLAT_STITCHED_SPEF=$(BUILD)/flat/rpc_top_b_ff.spef $(STA) scripts/flat_timing.tcl
+
+check-clocks-b:
+	CLOCK_CORNER=slow $(TOP_B_FLAT) $(STA) scripts/clock_report.tcl
+
+check-scan-b:
+	$(PYTHON_EXE) scripts/scan_shift.py rpc_top --netlist rpc_top=$(TOP_B_BUILD)/6_final.v
+
+check-slvt-b:
+	$(PYTHON_EXE) scripts/slvt_share.py rpc_top --file rpc_top=$(TOP_B_BUILD)/6_final.v
+
+check-floorplan-b:
+	python3 scripts/check_floorplan.py rpc_top --database $(TOP_B_BUILD)/3_place.odb

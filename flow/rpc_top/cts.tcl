@@ -101,7 +101,12 @@ set trunk_nets {clock_partitions_west_net clock_partitions_east_net clock_partit
 # drive each branch of the clock port from a root buffer at its pin
 # The port drove the two pass-through trees and the register tree's root
 # straight, 45 fF over the height of the die, which gave a 192 ps edge at
-# SS (r11). A branch that runs more than 60 um gets a repeater halfway.
+# SS (r11). A branch that runs more than 60 um in either direction gets
+# repeaters at most 90 um apart along its path, down the pin's column and
+# then along the sink's row. With one repeater halfway down the column, the
+# result registers' branch ran 264 um east from it on one wire, which came
+# to 170 ps at FF once routed against 22 ps for its repeater (r21), and
+# their line tree came 32 ps late against the policy registers' hold.
 set port [[block] findBTerm clk]
 set port_net [$port getNet]
 set pin [$port getBBox]
@@ -120,13 +125,30 @@ foreach iterm [$port_net getITerms] {
   } elseif {![regexp {^clock_(stage|results)} [$sink getName]]} {
     set register_root [$sink getName]/[[$iterm getMTerm] getName]
   }
-  if {abs($sink_y - $pin_y) > [database_units 60.0]} {
-    set branch_net [[[$root getInst] findITerm Y] getNet]
-    lassign [buffer_sinks $branch_net [list [list $iterm $sink_x $sink_y]] $clock_root_buffer clock_repeater_$branch] repeater
-    [$repeater getInst] setLocation $pin_x [expr {($pin_y + $sink_y) / 2}]
-    if {$on_trunk} {
-      lappend trunk_nets clock_repeater_${branch}_net
+  set run_x [expr {abs($sink_x - $pin_x)}]
+  set run_y [expr {abs($sink_y - $root_y)}]
+  if {$run_x > [database_units 60.0] || $run_y > [database_units 60.0]} {
+    set length [expr {$run_x + $run_y}]
+    set repeaters [expr {max(1, int(ceil($length / double([database_units 90.0]))) - 1)}]
+    set net [[[$root getInst] findITerm Y] getNet]
+    for {set k 1} {$k <= $repeaters} {incr k} {
+      # the k-th point of the L path, down the pin's column, then along the sink's row
+      set along [expr {$length * $k / ($repeaters + 1)}]
+      if {$along <= $run_y} {
+        set x $pin_x
+        set y [expr {$root_y + ($sink_y > $root_y ? $along : -$along)}]
+      } else {
+        set x [expr {$pin_x + ($sink_x > $pin_x ? 1 : -1) * ($along - $run_y)}]
+        set y $sink_y
+      }
+      lassign [buffer_sinks $net [list [list $iterm $sink_x $sink_y]] $clock_root_buffer clock_repeater_${branch}_$k] repeater
+      [$repeater getInst] setLocation [expr {int($x)}] [expr {int($y)}]
+      set net [[block] findNet clock_repeater_${branch}_${k}_net]
+      if {$on_trunk} {
+        lappend trunk_nets [$net getName]
+      }
     }
+    puts [format "cts: branch %d to %s, %.1f um, %d repeaters" $branch [$sink getName] [microns $length] $repeaters]
   }
   incr branch
 }

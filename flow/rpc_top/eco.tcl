@@ -52,6 +52,31 @@ lassign [corner_slack ff min] hold_before
 puts [format "eco: routed, setup %.1f ps at SS, hold %.1f ps at FF, %d markers" \
   $setup_before $hold_before [count_markers $reports/5_route_drc.rpt]]
 
+# route the router's last markers again
+# Detailed routing can end with a marker or two (r21's revision B: one M5
+# spacing marker beside a north pin). Their nets are routed again with a
+# keep-out over each marker that covers no pin of its net.
+# Unless that leaves no marker, every wire is given back as routed.
+set route_markers [count_markers $reports/5_route_drc.rpt]
+if {$route_markers > 0} {
+  set before_markers [keep_wires]
+  if {[catch {reroute_markers $reports/5_route_drc.rpt $reports/5_2_markers_drc.rpt \
+      [expr {2 * $eco_route_rounds}] 0.3} left]} {
+    puts "eco: routing the router's markers again failed: $left"
+    set left -1
+  }
+  if {$left == 0} {
+    puts "eco: the router's $route_markers markers routed clean"
+    restore_wires $before_markers [dict keys $before_markers]
+  } else {
+    set restored [restore_wires $before_markers {}]
+    puts "eco: routing the router's $route_markers markers again left $left, $restored wires given back"
+    if {[llength [changed_wires $routed_hashes [wire_hashes]]] != 0} {
+      error "eco: wires differ from the routed database after giving them back"
+    }
+  }
+}
+
 # swap Vt for setup, which changes no wire
 set eco_setup_margin 25
 if {[swap_vt_for_setup $eco_setup_margin [expr {min(0.0, $hold_before)}]] != 0} {
@@ -99,6 +124,23 @@ if {$setup_swapped < 0 || $hold_swapped < 0 || $shift_hold_swapped < 0 || [lleng
       $reports/5_2_eco_drc.rpt $clock_edits} eco_kept]} {
     puts "eco: repair failed: $eco_kept"
     set eco_kept 0
+  }
+}
+
+# route the ECO's last markers again
+# When only markers stand in the way, their nets are routed once more with
+# keep-outs, as the router's own markers are above.
+if {!$eco_kept && [info exists ::eco_incremental] &&
+    [dict get $::eco_incremental changed] == 0 && [dict get $::eco_incremental differing] == 0 &&
+    [dict get $::eco_incremental markers] > 0} {
+  if {[catch {reroute_markers $reports/5_2_eco_drc.rpt $reports/5_2_eco_markers_drc.rpt \
+      [expr {2 * $eco_route_rounds}] 0.3} left]} {
+    puts "eco: routing the markers' nets again failed: $left"
+  } elseif {$left == 0} {
+    puts "eco: the ECO's [dict get $::eco_incremental markers] markers routed clean"
+    set eco_kept 1
+  } else {
+    puts "eco: $left markers left after routing their nets again"
   }
 }
 

@@ -27,6 +27,72 @@ set die_top [database_units $die_height]
 set track [database_units 0.048]
 set track_offset [database_units 0.012]
 
+# Place every pin as a DEF of revision A has it: north, south and west pins
+# at the same coordinates, east pins at the same offset from the east edge,
+# each on its layer and with its size.
+proc place_pins_as {def} {
+  # read the header and the PINS section alone, line by line
+  set channel [open $def r]
+  set section ""
+  set units ""
+  set die ""
+  set inside 0
+  while {[gets $channel line] >= 0} {
+    if {$inside} {
+      if {[string match "END PINS*" $line]} {
+        break
+      }
+      append section $line "\n"
+    } elseif {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+    } elseif {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> die_x0 die_y0 die_x1 die_y1]} {
+      set die $die_x1
+    } elseif {[regexp {^PINS \d+ ;} $line]} {
+      set inside 1
+    }
+  }
+  close $channel
+  if {$units eq "" || $die eq "" || $section eq ""} {
+    error "pins: no units, die area or pins in $def"
+  }
+  set east [microns [[[block] getDieArea] xMax]]
+  set placed 0
+  foreach entry [split $section ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s} $entry -> name] || [regexp {\+ USE (POWER|GROUND)} $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+        ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s} $entry -> x y]} {
+      error "pins: cannot read the pin $name in $def"
+    }
+    set name [string map {\\ {}} $name]
+    set cx [expr {($x + ($x0 + $x1) / 2.0) / $units}]
+    set cy [expr {($y + ($y0 + $y1) / 2.0) / $units}]
+    if {$x + $x1 >= $die_x1} {
+      set cx [expr {$east - ($die_x1 / double($units) - $cx)}]
+    }
+    place_pin -pin_name $name -layer $layer -location [list $cx $cy] \
+      -pin_size [list [expr {($x1 - $x0) / double($units)}] [expr {($y1 - $y0) / double($units)}]] \
+      -force_to_die_boundary
+    incr placed
+  }
+  set signals 0
+  foreach bterm [[block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    error "pins: $def places $placed signal pins, the design has $signals"
+  }
+  puts "pins: $placed pins placed as in $def"
+}
+
+# revision B takes every pin from revision A
+if {[info exists ::env(FLOW_PIN_REFERENCE)] && $::env(FLOW_PIN_REFERENCE) ne ""} {
+  place_pins_as $::env(FLOW_PIN_REFERENCE)
+  return
+}
+
 # west: ports 0 and 2 level with their partition's pins
 # Each pin lies on the track of the partition pin that it feeds, so the
 # west strip buffer connects straight across.

@@ -19,7 +19,10 @@ TOP_PARTITION_VIEWS = $(TOP_VIEWS)/rpc_port.lef $(foreach corner,ss ff,$(TOP_VIE
 TOP_SETUP = flow/rpc_top/setup.tcl flow/rpc_top/views.tcl
 # An empty die width keeps revision A's outline.
 TOP_DIE_WIDTH ?=
-TOP_ENV = FLOW_RESULTS=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_VIEWS=$(TOP_VIEWS) FLOW_DIE_WIDTH=$(TOP_DIE_WIDTH)
+# Revision B places its pins as revision A's final DEF has them.
+TOP_PIN_REFERENCE ?=
+TOP_ENV = FLOW_RESULTS=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_VIEWS=$(TOP_VIEWS) FLOW_DIE_WIDTH=$(TOP_DIE_WIDTH) \
+  FLOW_PIN_REFERENCE=$(TOP_PIN_REFERENCE)
 
 .PHONY: synth-rpc_top floorplan-rpc_top place-rpc_top
 synth-rpc_top: $(TOP_BUILD)/1_synth.v
@@ -38,8 +41,8 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/1_synth.stamp
 	  $(YOSYS) -c $(TOP_SYNTH) -l $(TOP_BUILD)/logs/1_synth.log
 
 # floorplan, pins, taps and power grid
-$(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_PARTITION_VIEWS) FORCE
-	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/floorplan.tcl flow/rpc_top/pins.tcl flow/rpc_top/pdn.tcl $(FLOW_LIB),DIE_WIDTH=$(TOP_DIE_WIDTH))
+$(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_PARTITION_VIEWS) $(TOP_PIN_REFERENCE) FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/floorplan.tcl flow/rpc_top/pins.tcl flow/rpc_top/pdn.tcl $(FLOW_LIB) $(TOP_PIN_REFERENCE),DIE_WIDTH=$(TOP_DIE_WIDTH))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 	@echo "floorplan: rpc_top"
