@@ -694,7 +694,10 @@ proc reroute_markers {drc_report out_report route_rounds halo} {
       }
     }
     if {$covers_pin} {
-      puts "eco markers: no keep-out at [format {%.3f %.3f} $x1 $y1], a pin of its net lies there"
+      # keep out of the marker's own box alone, on its layer
+      set box [list [database_units $x1] [database_units $y1] [database_units $x2] [database_units $y2]]
+      puts "eco markers: keep-out over the marker alone at [format {%.3f %.3f} $x1 $y1], a pin of its net lies within $halo um"
+      lappend boxes [odb::dbObstruction_create [block] $layer {*}$box]
     } else {
       foreach keep [list $layer $above] {
         if {$keep ne "NULL"} {
