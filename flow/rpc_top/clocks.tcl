@@ -88,6 +88,53 @@ proc hang_on_leaf {inst pin clock} {
   puts [format "cts: %s/%s on a copy of %s, %.1f um away" [$inst getName] $pin [$nearest getName] [microns $best]]
 }
 
+# Give a flop's clock pin a buffer of its own beside it, a copy of the
+# leaf buffer that drives it, fed from that leaf's own input, so that the
+# flop keeps its clock gate and its arrival. A flop driven straight by a
+# clock gate gets a leaf buffer fed from the gate's output. A copy of the
+# nearest leaf of the clock's tree, as hang_on_leaf gives a macro, can sit
+# behind another gate or none: 16 gated policy flops hung that way in r22
+# were clocked on every cycle, and sign-off's equivalence and gate-level
+# simulation failed on them.
+proc hang_on_own_leaf {inst leaf_cell} {
+  set iterm [$inst findITerm CLK]
+  set net [$iterm getNet]
+  set driver ""
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "cts: no driver on the clock of [$inst getName]"
+  }
+  if {[string match BUF* [[$driver getMaster] getName]]} {
+    set master [$driver getMaster]
+    set input [[$driver findITerm A] getNet]
+  } else {
+    set master [[ord::get_db] findMaster $leaf_cell]
+    set input $net
+  }
+  set name [string map {. _ \\ {} [ _ ] _} [$inst getName]]_clock
+  set base $name
+  set suffix 1
+  while {[[block] findInst ${name}_buffer] ne "NULL" || [[block] findNet $name] ne "NULL"} {
+    set name ${base}_$suffix
+    incr suffix
+  }
+  set buffer [odb::dbInst_create [block] $master ${name}_buffer]
+  set own [odb::dbNet_create [block] $name]
+  $own setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $own
+  $iterm disconnect
+  $iterm connect $own
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/CLK on a copy of its driver %s" [$inst getName] [$driver getName]]
+}
+
 # Return the mean late arrival at a list of clock pins, in ps.
 proc mean_arrival {pins} {
   set total 0.0

@@ -232,11 +232,10 @@ foreach pass {1 2} {
 # core_rst_n_reg stands under the rst_n pin in the north strip, and the tree
 # builder hung it on a leaf buffer 87 um away in the top region, so that its
 # clock pin's slew reached 84.5 ps at TT (r19). Each flop further than 40 um
-# from the driver of its clock net gets a copy of the nearest leaf buffer
-# beside it, fed from that leaf's own input.
+# from the driver of its clock net gets a copy of that driver beside it.
 set far_flops [far_clock_flops [database_units 40.0]]
 foreach name $far_flops {
-  hang_on_leaf [[block] findInst $name] CLK clk
+  hang_on_own_leaf [[block] findInst $name] $clock_leaf_buffer
 }
 puts "cts: [llength $far_flops] flops far from their leaf on leaves of their own"
 detailed_placement -max_displacement {80 45}

@@ -102,13 +102,13 @@ puts [format "eco: shift mode, hold %.1f ps at FF" $shift_hold_swapped]
 # find the flops whose clock comes from far away
 # The clock tree stage gives each such flop a leaf of its own; repair and
 # legalization after it can move a flop away again, and each such flop gets
-# a copy of the nearest leaf buffer beside it here.
+# a copy of its own driver beside it here.
 set far_reach [database_units 40.0]
 set far_flops [far_clock_flops $far_reach]
 puts "eco: [llength $far_flops] flops clocked from over [microns $far_reach] um away"
 set clock_edits {
   foreach name $::far_flops {
-    hang_on_leaf [[block] findInst $name] CLK clk
+    hang_on_own_leaf [[block] findInst $name] $::clock_leaf_buffer
   }
   if {$::shift_hold_swapped < $::hold_margin / 2.0} {
     repair_shift_hold [expr {$::hold_margin / 2.0}]
