@@ -218,3 +218,43 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      -
      -
      - M6 straps of twice the width for the drop; clock nets lost tracks, stopped
+   * - `r21 <r21_top_fixes.rst>`_
+     - rpc_top
+     - ECO
+     - -2.4
+     -
+     - -31.9
+     - 0
+     - 0
+     -
+     - insertion, trunk rule, scan enable, shift hold, wide M6 pair; result registers' clock 32 ps late; stopped
+   * - `r21 <r21_top_fixes.rst>`_
+     - rpc_top_b
+     - final
+     - +15.1
+     - 0
+     - -4.1
+     - 0
+     - 1
+     -
+     - its pins placed elsewhere than revision A's; pins now taken from revision A
+   * - `r22 <r22_top_repeaters.rst>`_
+     - rpc_top
+     - sign-off run
+     - -2.4
+     - -2.4
+     - -15.7
+     - 0
+     - 0
+     -
+     - repeated clock branches; far flops hung behind the wrong clock gate, function fails
+   * - `r22 <r22_top_repeaters.rst>`_
+     - rpc_top_b
+     - sign-off run
+     - +25.3
+     - 0
+     - -9.9
+     - 0
+     - 0
+     -
+     - pins as revision A's, marker routed clean; same function fault

@@ -299,7 +299,10 @@ def check_top_arrangement(check, block, settings, placed):
     units = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     width = um(block, die.dx())
-    strip_west = width * (1 - float(settings["east_strip_share"]))
+    # The east strip is a share of the frozen outline's width, so that
+    # revision B, whose east edge moves west by that share, keeps every
+    # macro west of the same line.
+    strip_west = float(settings["outline_width"]) * (1 - float(settings["east_strip_share"]))
     insts = {inst.getName(): inst for inst in block.getInsts()}
 
     # partitions in the 2 by 2 cluster

@@ -19,38 +19,41 @@ out at 151.2 by 75.6 um, which signs off. Top figures come from commit
 `a4155f8` and run r19, placed and routed on r16's partition views (the same
 abstract, byte for byte) and taken through its ECO, final stage and sign-off
 on r18's final views. Both runs went at six to ten threads beside each
-other, not at the Makefile's seven and fourteen. Runs are recorded in
+other, not at the Makefile's seven and fourteen. Revision B's column comes
+from run r22 at commit `5303c02`, whose sign-off fails on function; the
+flow's fix is commit `6a3bc29`. The top runs r21 and r22 of both revisions
+ran at seven threads each, detailed routing included. Runs are recorded in
 [runs/](runs/README.rst). Every SRAM timing figure is an estimate, because
 both macros have a typical view only.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Sustained issue rate, every port | one descriptor every 3 cycles | 3.0 cycles | r04, r18 |
-| Latency, accept to result | at most 12 cycles | 8 cycles | r04, r18 |
-| Worst multicast wait | 19 cycles | 13 cycles in the directed case `mc_worst` | bench |
-| `rpc_port` cells | about 15,500 (first synthesis) | 16,140 synthesized, 17,626 placed with taps | r18 |
-| `rpc_top` cells of its own | about 37,000 (first synthesis) | 37,069 synthesized, 43,113 placed | r19 |
-| `OVERFLOW_DEPTH` | 8 to 32 | 32 | r01 |
-| `rpc_port` outline | at most 11,431 um2 | 151.2 by 75.6 um, 11,430.7 um2 | r18 |
-| Partition utilization | 54% | 55.7% routed (fill left out) | r18 |
-| `rpc_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r18 |
-| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; IR, DRC, slack, clocks and electrical open | r19 |
-| `rpc_port` setup, hold | no negative slack | +4.6 ps at SS, +6.5 ps at FF | r18 |
-| `rpc_top` setup, hold at sign-off | no negative slack | +10.7 ps at SS; hold -4.5 ps at FF on 5 scan-shift endpoints | r19 |
-| Flat timing, both levels, one stitched SPEF | no negative slack | setup +10.7 ps at SS, hold +17.6 ps at SS and -4.5 ps at FF | r19 |
-| Outline | about 2.4:1, at most 77,372 um2 | 431.568 by 179.28 um (2.41:1), frozen | r19 |
-| Channels between partitions | at most 12 um | 11.7 and 10.8 um, kept free of logic | r19 |
-| SLVT share | at most 25% | `rpc_port` 13.6% | r18 |
-| Static IR drop, partition | 1.5% | 0.79% at 38.3 mW | r18 |
-| Static IR drop, top, with each partition's power | 1.5% | VDD 1.82%, VSS 1.81% at the east partitions' middles | r19 |
-| Partition clock | slew within 60 ps at TT, insertion at most 200 ps | slew 59.6 ps, port skew 32.8 ps, insertion 256 ps at SS alone and 177 ps from its pin in the top | r18, r19 |
-| Top clock | insertion at most 350 ps at SS, partitions within 68 ps of the top's mean, port registers within 47 ps | 362 ps (`axi_clk` 383 ps), partitions' flops 49 ps before the mean, port registers within 27.1 ps, one clock pin at 84.5 ps of slew at TT | r19 |
-| Slew | 320 ps | partition clean; top 13 scan enable branch inputs, worst 648 ps | r18, r19 |
-| Routing, DRC and LVS | clean | partition clean; top 0 router markers, LVS clean, 2 DRC markers (M4.W.3) on the clock trunk | r18, r19 |
-| Power at the bench's workload | | `rpc_port` 38.3 mW, `rpc_top` 200.2 mW with its partitions | r18, r19 |
-| Mutants | 85% of 30, 70% of 20 in control | `rpc_port` 30 of 30 and 17 of 20; `rpc_top` 29 of 30 and 20 of 20 | r18, r19 |
-| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r18, r19 |
-| Revision B | east edge 6% west, at most 72,729 um2 | the flow and checks are written and its floorplan runs (72,728.9 um2); not laid out | |
+| Target | Specification | Measured | Run | Revision B |
+|---|---|---|---|---|
+| Sustained issue rate, every port | one descriptor every 3 cycles | 3.0 cycles | r04, r18 | the same RTL |
+| Latency, accept to result | at most 12 cycles | 8 cycles | r04, r18 | the same RTL |
+| Worst multicast wait | 19 cycles | 13 cycles in the directed case `mc_worst` | bench | the same RTL |
+| `rpc_port` cells | about 15,500 (first synthesis) | 16,140 synthesized, 17,626 placed with taps | r18 | the same partition |
+| `rpc_top` cells of its own | about 37,000 (first synthesis) | 37,069 synthesized, 43,113 placed | r19 | the same synthesis |
+| `OVERFLOW_DEPTH` | 8 to 32 | 32 | r01 | the same RTL |
+| `rpc_port` outline | at most 11,431 um2 | 151.2 by 75.6 um, 11,430.7 um2 | r18 | the same partition |
+| Partition utilization | 54% | 55.7% routed (fill left out) | r18 | the same partition |
+| `rpc_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r18 | the same partition |
+| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; IR, DRC, slack, clocks and electrical open | r19 | `rpc_top_b`: SIGNOFF FAIL (r22): equiv, gatesim and rtl on 13 gated registers hung behind another clock gate, fixed in the flow and not yet signed off; frozen logic, hold, slew |
+| `rpc_port` setup, hold | no negative slack | +4.6 ps at SS, +6.5 ps at FF | r18 | the same partition |
+| `rpc_top` setup, hold at sign-off | no negative slack | +10.7 ps at SS; hold -4.5 ps at FF on 5 scan-shift endpoints | r19 | setup met at SS; hold -9.9 ps at FF on 2 scan-shift endpoints (r22) |
+| Flat timing, both levels, one stitched SPEF | no negative slack | setup +10.7 ps at SS, hold +17.6 ps at SS and -4.5 ps at FF | r19 | setup -45.9 ps at SS on `desc3_data[5]` into the partition, hold +15.4 ps at SS (r22) |
+| Outline | about 2.4:1, at most 77,372 um2 | 431.568 by 179.28 um (2.41:1), frozen | r19 | 405.672 by 179.28 um, 72,728.9 um2 (r22) |
+| Channels between partitions | at most 12 um | 11.7 and 10.8 um, kept free of logic | r19 | the same cluster |
+| SLVT share | at most 25% | `rpc_port` 13.6% | r18 | not measured |
+| Static IR drop, partition | 1.5% | 0.79% at 38.3 mW | r18 | the same partition |
+| Static IR drop, top, with each partition's power | 1.5% | VDD 1.82%, VSS 1.81% at the east partitions' middles | r19 | not run: the workload fails on the final netlist (r22) |
+| Partition clock | slew within 60 ps at TT, insertion at most 200 ps | slew 59.6 ps, port skew 32.8 ps, insertion 256 ps at SS alone and 177 ps from its pin in the top | r18, r19 | 177.3 ps from its pin (r22) |
+| Top clock | insertion at most 350 ps at SS, partitions within 68 ps of the top's mean, port registers within 47 ps | 362 ps (`axi_clk` 383 ps), partitions' flops 49 ps before the mean, port registers within 27.1 ps, one clock pin at 84.5 ps of slew at TT | r19 | clock report: 330.5 ps (`axi_clk` 332.3 ps), port registers within 32.0 ps (r22) |
+| Slew | 320 ps | partition clean; top 13 scan enable branch inputs, worst 648 ps | r18, r19 | scan enable within the limit; 9 signal pins at up to 350 ps at SS (r22) |
+| Routing, DRC and LVS | clean | partition clean; top 0 router markers, LVS clean, 2 DRC markers (M4.W.3) on the clock trunk | r18, r19 | 0 router markers after the ECO, LVS and routing pass; DRC not recorded (r22) |
+| Power at the bench's workload |  | `rpc_port` 38.3 mW, `rpc_top` 200.2 mW with its partitions | r18, r19 | not run (r22) |
+| Mutants | 85% of 30, 70% of 20 in control | `rpc_port` 30 of 30 and 17 of 20; `rpc_top` 29 of 30 and 20 of 20 | r18, r19 | pass (r22) |
+| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r18, r19 | pass (r22) |
+| Revision B | east edge 6% west, at most 72,729 um2 | laid out in r21 and r22 at 405.672 by 179.28 um (72,728.9 um2), r22's pins at revision A's places; not signed off | r21, r22 | see the column |
 
 ## Status
 
@@ -78,9 +81,26 @@ trunk's double-width rule meets the clk pin on M4, and the top's insertion of
 362 ps against the cap of 350 ps. The partition's insertion of 256 ps alone
 (177 ps from its pin inside the top) is over the design review's cap of
 200 ps in its own run. The ECO repair that would close the top's hold and
-clock pin routed with 11 markers and was not kept. Revision B's flow runs
-through its floorplan; it is not laid out, so the hand-off manifest and
-release 1.0 are not done.
+clock pin routed with 11 markers and was not kept.
+
+Runs r21 and r22 laid out both revisions with the flow's fixes for those
+rows, and r22's sign-off found them working where they reach: the `clocks`
+check passes (top insertion 330.5 ps on revision B's flat layout, the far
+clock pins on leaves of their own), the scan enable tree meets the slew
+limit, and router markers end at 0. The same sign-off fails on function on
+both revisions: 13 gated policy registers had been hung on a clock leaf
+behind another clock gate, and equivalence, gate-level simulation and the
+RTL comparison caught them. The flow now copies each far flop's own driver
+(commit `6a3bc29`); that layout is not signed off, so the top's figures of
+record stay r19's. Also open from r22: hold of the result registers against
+the policy registers at FF (-15.7 ps on revision A, whose clock comes 32 to
+38 ps a repeated segment late once routed), revision B's frozen logic
+(revision B is repaired again, 4,754 cells differ), and flat setup -45.9 ps
+on revision B into a partition's intake register. The drop fix (a wide M6
+pair at each partition row's middle, 1.82% to 0.99% in a solve of the
+partitions' current) is in both layouts but was not measured by sign-off,
+whose power check needs the workload. The hand-off manifest and release 1.0
+are not done.
 
 ## RTL freeze
 
@@ -131,8 +151,10 @@ its ECO stage (`flow/rpc_top/eco.tcl`) stops if the final abstract differs
 from the one that the top was laid out on. `make handoff` copies each level's views into `build/handoff`
 with a manifest, `make maps-rpc_port maps-rpc_top` draws the routing usage
 and drop maps, `make doc-pins` writes the pin table of the integration
-notes, `make final-rpc_top_b` lays out revision B, and `make check-pins-b
-check-partitions-b` compares revision B with revision A. `make signoff` runs the flows and checks from a clean
+notes, `make final-rpc_top_b` lays out revision B with its pins taken from
+revision A's final DEF, `make check-pins-b check-partitions-b` compares
+revision B with revision A, and `make checks-b` runs those and the flat
+timing, clock, scan, SLVT and floorplan checks on revision B. `make signoff` runs the flows and checks from a clean
 checkout.
 
 ## Layout of the repository
