@@ -146,9 +146,11 @@ registers have no reset, so it is undefined for two cycles after power-up.
 The block routes signals on M1 to M7. Its supply straps run on M6 and M7 over
 the whole die, and the chip's grid connects to the M7 straps.
 
-The table of every pin by edge, layer and offset follows. It is generated
-from the final DEF of run r19 by ``scripts/pin_table.py`` (``make
-doc-pins``). Revision B is not laid out yet, so its table is not given.
+The table of every pin by edge, layer and offset follows, for both
+revisions. It is generated from the final DEFs of run r22 by
+``scripts/pin_table.py`` (``make doc-pins``); revision A's pins there are
+r19's, pin for pin, and revision B's are revision A's with the east pins
+moved with the edge, as the project's pin comparison checks.
 
 .. include:: pins.rst
 
@@ -249,7 +251,9 @@ project's pending list with its figure.
 * Two DRC markers (M4.W.3) lie on the clock trunk beside the ``clk`` pin.
 * The top's insertion is 362 ps for ``clk`` and 383 ps for ``axi_clk`` at SS,
   over the planned 350 ps.
-* Revision B is not laid out, so its pins, figures and views are not given.
+* Revision B is laid out (r22) but not signed off: its sign-off fails on a
+  clock fault of the flow that the next layout removes, so its figures and
+  views are not given; its pins are final.
 * The hand-off views and their manifest are not yet built from final
   databases of both revisions.
 
@@ -260,7 +264,9 @@ Revision B, ``rpc_top_b``, moves the east edge west by 6% of the die width,
 from 431.568 to 405.672 um (25.896 um), to make room for the larger
 descriptor cache of the receive queue manager. The north, south and west pins
 keep their coordinates. The east pins keep their order and their offsets
-along the edge and move west by the same 25.896 um. The partitions and every netlist are the same as in
-revision A, so you can use revision A's timing budgets and behaviour for both.
+along the edge and move west by the same 25.896 um. The partitions, the RTL and the synthesised netlist are the same as in
+revision A; the top is buffered and repaired again inside the narrower
+outline, so its final netlist differs from revision A's in buffers and cell
+sizes. You can use revision A's timing budgets and behaviour for both.
 Revision A keeps the full outline until the queue manager's floorplan is
 approved.
