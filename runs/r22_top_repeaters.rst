@@ -59,6 +59,10 @@ final databases. Both fail on function::
    FAIL  gatesim  fail final/test=workload,seed=1: ... BENCH FAIL workload: port 3 descriptor ...
    FAIL  rtl      fail registers: 416 of 5952 registers' next states differ from the RTL
 
+Both runs were stopped in their DRC check, after these failures, to free
+the machine for the next layout, so DRC, power and the verdict line were not
+reached.
+
 The registers named are the flops that the clock tree stage had hung on a
 copy of the nearest leaf buffer of ``clk`` (16 in revision A, 5 in
 revision B). That copy stood behind another clock gate or none, so the
