@@ -8,9 +8,11 @@ PORT_BUILD ?= $(BUILD)/rpc_port
 
 # revision B: the same flow inside the narrower outline
 TOP_B_DIE_WIDTH := 405.672
-# Its pins come from revision A's final DEF.
-final-rpc_top_b: $(TOP_BUILD)/6_final.def
-	$(MAKE) final-rpc_top TOP_BUILD=$(TOP_B_BUILD) TOP_DIE_WIDTH=$(TOP_B_DIE_WIDTH) TOP_PIN_REFERENCE=$(TOP_BUILD)/6_final.def
+# Its pins come from revision A's final DEF, and its scan chains from
+# revision A's chain order.
+final-rpc_top_b: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/3_1_global_chains.txt
+	$(MAKE) final-rpc_top TOP_BUILD=$(TOP_B_BUILD) TOP_DIE_WIDTH=$(TOP_B_DIE_WIDTH) TOP_PIN_REFERENCE=$(TOP_BUILD)/6_final.def \
+	  TOP_SCAN_REFERENCE=$(TOP_BUILD)/3_1_global_chains.txt
 
 # north, south and west pins in place, east pins moved with the edge
 check-pins-b: $(TOP_BUILD)/6_final.odb $(TOP_B_BUILD)/6_final.odb

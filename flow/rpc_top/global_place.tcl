@@ -114,7 +114,14 @@ foreach stage {1 2} {
 global_placement -timing_driven -routability_driven -density $place_density
 
 # stitch the chains by location
-stitch_top_chains $scan_chains {u_port0 u_port1 u_port2 u_port3}
+# FLOW_SCAN_REFERENCE names revision A's chain order for revision B, whose
+# [frozen] logic compares every SI connection with revision A's: stitched
+# by its own placement, revision B's chains differed at 4,754 flops (r22).
+set scan_reference ""
+if {[info exists ::env(FLOW_SCAN_REFERENCE)] && $::env(FLOW_SCAN_REFERENCE) ne ""} {
+  set scan_reference $::env(FLOW_SCAN_REFERENCE)
+}
+stitch_top_chains $scan_chains {u_port0 u_port1 u_port2 u_port3} $results/3_1_global_chains.txt $scan_reference
 
 # check the placed netlist
 estimate_parasitics -placement

@@ -21,8 +21,10 @@ TOP_SETUP = flow/rpc_top/setup.tcl flow/rpc_top/views.tcl
 TOP_DIE_WIDTH ?=
 # Revision B places its pins as revision A's final DEF has them.
 TOP_PIN_REFERENCE ?=
+# Revision B stitches its chains in the order of revision A's.
+TOP_SCAN_REFERENCE ?=
 TOP_ENV = FLOW_RESULTS=$(TOP_BUILD) FLOW_SDC=$(TOP_SDC) FLOW_VIEWS=$(TOP_VIEWS) FLOW_DIE_WIDTH=$(TOP_DIE_WIDTH) \
-  FLOW_PIN_REFERENCE=$(TOP_PIN_REFERENCE)
+  FLOW_PIN_REFERENCE=$(TOP_PIN_REFERENCE) FLOW_SCAN_REFERENCE=$(TOP_SCAN_REFERENCE)
 
 .PHONY: synth-rpc_top floorplan-rpc_top place-rpc_top
 synth-rpc_top: $(TOP_BUILD)/1_synth.v
@@ -49,12 +51,15 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.stamp
 	$(TOP_ENV) $(OPENROAD) flow/rpc_top/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_floorplan.log
 
 # scan swap, global placement and chain stitching
-$(TOP_BUILD)/3_1_global.stamp: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/global_place.tcl flow/rpc_top/scan.tcl flow/scan/scan.tcl $(FLOW_LIB),)
+$(TOP_BUILD)/3_1_global.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_SCAN_REFERENCE) FORCE
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/global_place.tcl flow/rpc_top/scan.tcl flow/scan/scan.tcl $(TOP_SCAN_REFERENCE) $(FLOW_LIB),)
 
 $(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/3_1_global.stamp
 	@echo "global placement: rpc_top"
 	$(TOP_ENV) $(OPENROAD) flow/rpc_top/global_place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_1_global.log
+
+# the chain order, written beside the database
+$(TOP_BUILD)/3_1_global_chains.txt: $(TOP_BUILD)/3_1_global.odb ;
 
 # port buffers, repair and legalization
 $(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/3_1_global.odb FORCE
