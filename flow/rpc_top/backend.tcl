@@ -44,9 +44,16 @@ set eco_route_rounds 10
 # west strip
 # Repair buffers on the paths from the west ports join the west strip, so
 # that hold buffers are not legalized into a channel far from the pin and
-# their wires do not turn back over the partitions.
+# their wires do not turn back over the partitions. Only buffers within
+# 20 um of the strip join it, and the path is followed no further than the
+# first that does not: every repeater of the ports that run east to
+# u_port1 and u_port3 joined it before and was legalized into the strip,
+# which left one unbuffered wire from the strip to the far partition
+# (desc3_data[5]: 54.5 fF and 7.2 kOhm, r22 revision B). A partition
+# input's own buffer stays at its pin.
 proc keep_in_west_strip {} {
   set group [[block] findGroup west_strip]
+  set reach [database_units [expr {$::west_strip + 20.0}]]
   set added 0
   foreach bterm [[block] getBTerms] {
     if {![string match desc* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
@@ -59,6 +66,10 @@ proc keep_in_west_strip {} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set box [$inst getBBox]
+        if {[string match partition_input_* [$inst getName]] || ([$box xMin] + [$box xMax]) / 2 > $reach} {
           continue
         }
         if {[$inst getGroup] eq "NULL"} {

@@ -43,6 +43,66 @@ set_global_routing_layer_adjustment $min_routing_layer-M5 $route_adjustment
 set_global_routing_layer_adjustment $upper_layers $upper_route_adjustment
 global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
+# Buffer each partition input whose edge is slower than the limit, in ps,
+# with a buffer of the given cell just outside the partition's edge at its
+# pin. The partition's Liberty views give every input a scalar setup and
+# hold constraint, taken at an ideal edge, so the top's timing cannot see a
+# slow edge there, and the top's repair sees no slew limit at the pin; flat
+# timing sees both. At r23's global route of revision A, 595 of the 872
+# partition inputs arrived slower than 100 ps, the slowest at 707 ps; on
+# revision B
+# desc3_data[5] reached u_port3 over one 54.5 fF wire of 7.2 kOhm, where the
+# partition's input buffer took 311 ps (flat setup -45.9 ps, r22).
+# The buffer's input is a leaf pin, whose slew repair_design then mends.
+proc buffer_partition_inputs {limit cell} {
+  set step [database_units 1.5]
+  set added 0
+  # Every pin is timed before any buffer goes in, because a net that gets
+  # a buffer loses its parasitics, and its other pins then read fast.
+  set slow {}
+  foreach inst [instances_of $::partition] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || ![$iterm isInputSignal] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin slew_max] > $limit} {
+        lappend slow $iterm
+      }
+    }
+  }
+  foreach iterm $slow {
+    set net [$iterm getNet]
+    set box [[$iterm getInst] getBBox]
+    # just outside the edge nearest the pin
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set edges [list \
+      [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] distance bx by
+    # insert_buffer crashed while naming the buffer unless given a name,
+    # and while legalizing it unless the detailed placer had run once in
+    # the session.
+    while {[[block] findInst partition_input_$::partition_input_count] ne "NULL"} {
+      incr ::partition_input_count
+    }
+    set name partition_input_$::partition_input_count
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+      -location [list [microns $bx] [microns $by]] -buffer_name $name -net_name ${name}_net
+    incr added
+  }
+  puts "grt: $added partition inputs over $limit ps given a $cell beside their pin"
+  return $added
+}
+set partition_input_count 0
+set partition_input_slew 100
+set partition_input_buffer BUFx4_ASAP7_75t_R
+
 # repair at global route
 # Repair runs in two rounds on the routes of the round before, and each
 # round is legalized and routed again from scratch. Hold repair inside an
@@ -50,7 +110,11 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_
 # router back into maze routing.
 estimate_parasitics -global_routing
 report_stage $results 5_1_grt_before_repair
+# The tree stage's placement is legal, so this moves no cell; it readies
+# the detailed placer for insert_buffer.
+detailed_placement
 foreach round {1 2} {
+  buffer_partition_inputs $partition_input_slew $partition_input_buffer
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin
