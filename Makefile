@@ -69,8 +69,9 @@ ci-flow:
 include flow/checks.mk
 include flow/handoff.mk
 
-# sign-off of every level from a clean checkout, then the project's own
-# checks; this takes hours and runs outside CI
+# sign-off of every level and revision from a clean checkout, the project's
+# own checks and the hand-off views; this takes hours and runs outside CI
 .PHONY: signoff
 signoff:
-	$(MAKE) -k signoff-rpc_port signoff-rpc_top check-scan check-xprop check-slvt check-flat-timing check-clocks
+	$(MAKE) -k signoff-rpc_port signoff-rpc_top check-scan check-xprop check-slvt check-flat-timing check-clocks \
+	  signoff-rpc_top_b checks-b handoff

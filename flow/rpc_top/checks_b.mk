@@ -14,6 +14,11 @@ final-rpc_top_b: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/3_1_global_chains.txt
 	$(MAKE) final-rpc_top TOP_BUILD=$(TOP_B_BUILD) TOP_DIE_WIDTH=$(TOP_B_DIE_WIDTH) TOP_PIN_REFERENCE=$(TOP_BUILD)/6_final.def \
 	  TOP_SCAN_REFERENCE=$(TOP_BUILD)/3_1_global_chains.txt
 
+# sign-off of revision B, which reads revision A's final database
+.PHONY: signoff-rpc_top_b
+signoff-rpc_top_b: final-rpc_top_b
+	signoff run signoff/rpc_top_b.toml -j 6 --out $(BUILD)/signoff/rpc_top_b
+
 # north, south and west pins in place, east pins moved with the edge
 check-pins-b: $(TOP_BUILD)/6_final.odb $(TOP_B_BUILD)/6_final.odb
 	python3 scripts/compare_pins.py $^

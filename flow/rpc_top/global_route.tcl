@@ -21,6 +21,66 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_wire_parasitics
 
+# Free the west ports' repeaters
+# Only each west port's first buffer, and the hold buffers before it,
+# belong to the west strip. A port buffer that legalization had put far up
+# the strip had its repeaters built back and forth across the cluster:
+# desc1_data[123] ran from its pin at 92.6 um to a buffer in the north
+# strip at 97.5 um east, back to its port buffer in the strip at 163.6 um
+# north, and east again to u_port1 (r24 revision A, 444 ps from the pin to
+# the partition). Every other buffer on a west port's path is removed, and
+# repair_design builds the path again along its route; each partition
+# input keeps its own buffer. A removed buffer leaves the strip's group
+# with the database; members that stayed in the strip outside any port
+# path, such as the desc ready outputs' buffers, keep their places.
+proc free_west_repeaters {} {
+  set keep [dict create]
+  set repeaters [dict create]
+  foreach bterm [[block] getBTerms] {
+    if {![string match desc* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set nets [list [list [$bterm getNet] 1]]
+    while {$nets ne {}} {
+      lassign [lindex $nets 0] net leading
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set name [$inst getName]
+        if {[string match partition_input_* $name]} {
+          continue
+        }
+        # a buffer at the port, or behind the port's hold buffers, stays
+        if {$leading} {
+          dict set keep $name 1
+        } else {
+          dict set repeaters $name $inst
+        }
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend nets [list $next [expr {$leading && [string match hold* $name]}]]
+        }
+      }
+    }
+  }
+  # remove_buffers strips every buffer, the clock tree too, when given
+  # nothing or a name that it does not find, so each name is checked
+  set names [dict keys $repeaters]
+  foreach name $names {
+    if {[[block] findInst $name] eq "NULL"} {
+      error "grt: repeater $name is not in the database"
+    }
+  }
+  if {$names ne {}} {
+    remove_buffers {*}$names
+  }
+  puts "grt: [llength $names] repeaters of the west ports removed, [dict size $keep] port buffers kept"
+}
+free_west_repeaters
+
 # Take the tree builder's non-default rules off. The horizontal channel's
 # M2, M4 and M6 are full east of the cross, and r14's tree nets with double
 # spacing left it for detours of up to 260 um over the north strip. The
