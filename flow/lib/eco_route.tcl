@@ -455,17 +455,93 @@ proc route_nets_incremental {names drc_report route_rounds} {
   return $changed
 }
 
+# Make the global router route the named nets again, between
+# global_route -start_incremental and -end_incremental: each net's wire is
+# destroyed and one of its pins is disconnected and connected again, which
+# marks the net dirty. An untouched net keeps the guides that incremental
+# global routing writes back for it, and those missed its pins once its
+# wire was routed again (DRT-0218); a dirty net gets guides of its own.
+proc mark_for_global_route {names} {
+  set marked 0
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      error "eco route: $name is not a signal net of the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    if {[llength $iterms] > 0} {
+      set pin [lindex $iterms 0]
+    } elseif {[llength $bterms] > 0} {
+      set pin [lindex $bterms 0]
+    } else {
+      continue
+    }
+    $pin disconnect
+    $pin connect $net
+    incr marked
+  }
+  return $marked
+}
+
+# Give the named nets new guides by an incremental global route of them
+# alone, every other net keeping its wire.
+proc refresh_guides {names} {
+  set kept [keep_wires]
+  global_route -start_incremental
+  set marked [mark_for_global_route $names]
+  global_route -end_incremental
+  set restored [restore_wires $kept $names]
+  puts "eco route: $marked nets routed globally again, $restored other wires given back"
+}
+
+# Return the boxes, in database units, of the markers in a router report.
+proc marker_boxes {report} {
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set boxes {}
+  foreach {match x1 y1 x2 y2} [regexp -all -inline \
+      {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    lappend boxes [list [database_units $x1] [database_units $y1] [database_units $x2] [database_units $y2]]
+  }
+  return $boxes
+}
+
+# Return the signal nets, clock nets left out, that run within halo (in
+# um) of the boxes and are not among the names given.
+proc neighbour_nets_of_boxes {boxes halo names} {
+  set skipped [dict create]
+  foreach name $names {
+    dict set skipped $name 1
+  }
+  set neighbours {}
+  foreach name [nets_near_boxes $boxes $halo] {
+    set net [[block] findNet $name]
+    if {[dict exists $skipped $name] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] < 2} {
+      continue
+    }
+    lappend neighbours $name
+  }
+  return $neighbours
+}
+
 # Return the signal nets that have a wire shape within halo (in um) of any
-# of the cells. Routing them again with the changed nets gives the router
-# room round new pins, where every track may be taken by held wires.
-proc nets_near {insts halo} {
+# of the boxes, each {x1 y1 x2 y2} in database units.
+proc nets_near_boxes {boxes halo} {
   set reach [database_units $halo]
   set bin [database_units 2.0]
   set bins [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    set area [list [expr {$bx1 - $reach}] [expr {$by1 - $reach}] \
+      [expr {$bx2 + $reach}] [expr {$by2 + $reach}]]
     lassign $area x1 y1 x2 y2
     for {set column [expr {$x1 / $bin}]} {$column <= $x2 / $bin} {incr column} {
       for {set row [expr {$y1 / $bin}]} {$row <= $y2 / $bin} {incr row} {
@@ -574,6 +650,13 @@ proc repair_incremental {hold_margin fill_cells route_rounds drc_report {edits {
   # left. Adding the held neighbours of a marker stopped the router, since
   # incremental global routing had left them guides that miss their pins
   # (DRT-0218).
+  # A second pass routes the touched nets again with every net that runs
+  # within a halo of a marker of the first, which get new guides first.
+  # Held, such a net's M2 wire took a new pin's only access: r22's first
+  # pass left 8 shorts on M2 beside new hold buffers, and a second pass of
+  # the touched nets alone 16. Routing every net within half a micron of
+  # each new or resized cell as well (2,170 nets beside r22's 265 cells)
+  # still left 1,301 markers after three rounds.
   set targets $touched
   set changed 0
   set rounds $route_rounds
@@ -587,8 +670,19 @@ proc repair_incremental {hold_margin fill_cells route_rounds drc_report {edits {
     if {$markers == 0 || $pass == 2} {
       break
     }
+    # Every net of the second pass gets new guides, the first pass's too:
+    # with the neighbours' alone, the incremental global route wrote back
+    # guides of the first pass's nets that missed their pins (DRT-0218 on
+    # r24's revision A).
+    set neighbours [neighbour_nets_of_boxes [marker_boxes $drc_report] $::eco_neighbour_halo $targets]
+    set targets [concat $targets $neighbours]
+    if {[catch {refresh_guides $targets} result]} {
+      puts "eco: new guides for the second pass failed: $result"
+      return 0
+    }
     set rounds [expr {2 * $rounds}]
-    puts "eco: pass $pass left $markers markers, routing the touched nets again in $rounds rounds"
+    puts "eco: pass $pass left $markers markers, routing the touched nets again with\
+      [llength $neighbours] nets within $::eco_neighbour_halo um of them in $rounds rounds"
   }
   global_connect
   set differing [changed_wires $hashes_before [wire_hashes] $targets]
@@ -711,6 +805,7 @@ proc reroute_markers {drc_report out_report route_rounds halo} {
     error "eco markers: no signal net in the markers of $drc_report"
   }
   puts "eco markers: [llength $names] nets to route again, [llength $boxes] keep-outs"
+  refresh_guides $names
   set changed [route_nets_incremental $names $out_report $route_rounds]
   foreach box $boxes {
     odb::dbObstruction_destroy $box

@@ -57,6 +57,7 @@ puts [format "eco: after Vt swaps, setup %.1f ps at SS, hold %.1f ps at FF" $set
 # does not touch keeps its wiring exactly, so a marker of the detailed
 # route stays where it was.
 set eco_route_rounds 10
+set eco_neighbour_halo 0.5
 set eco_kept 0
 if {$setup_swapped < 0 || $hold_swapped < 0} {
   if {[catch {repair_incremental [expr {$hold_margin / 2.0}] $fill_cells $eco_route_rounds \

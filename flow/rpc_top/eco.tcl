@@ -13,6 +13,10 @@ source flow/rpc_top/reports.tcl
 set results $::env(FLOW_RESULTS)
 set reports $results/reports
 
+# Nets within half a micron of a marker that the ECO's first routing pass
+# leaves are routed again with its own nets in the second.
+set eco_neighbour_halo 0.5
+
 # Fill every flavour. The filler placer matches each gap to the Vt of its
 # neighbours, and with RVT fill alone the first route stopped on DPL-0050.
 set fill_cells {}

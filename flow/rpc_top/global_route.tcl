@@ -176,7 +176,11 @@ detailed_placement
 foreach round {1 2} {
   buffer_partition_inputs $partition_input_slew $partition_input_buffer
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  # Pin swaps and gate clones are left out, as in the ECO: on revision A
+  # of r25 the first round's setup repair stopped on RSZ-0074 (a net's
+  # global route reached 2 of its 3 pins) after GRT-0304 warnings that the
+  # routes of a cell's swapped pins could not be restored from its guides.
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
   repair_timing -hold -hold_margin $hold_margin
   repair_shift_hold $hold_margin
   keep_in_west_strip
