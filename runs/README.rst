@@ -258,3 +258,43 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      -
      - pins as revision A's, marker routed clean; same function fault
+   * - `r23 <r23_top_own_driver.rst>`_
+     - rpc_top
+     - global route (detailed route stopped)
+     - -23.2
+     - -46.3
+     - +9.4
+     - 0
+     -
+     -
+     - far flops on copies of their own driver; partition inputs up to 707 ps found
+   * - `r23 <r23_top_own_driver.rst>`_
+     - rpc_top_b
+     - global route (detailed route stopped)
+     - -24.7
+     -
+     - +13.2
+     - 0
+     -
+     -
+     - chains stitched by its own placement; frozen logic cannot pass
+   * - `r24 <r24_top_partition_inputs.rst>`_
+     - rpc_top
+     - sign-off, layout, deck and timing groups
+     - -1.4
+     -
+     - -20.4
+     - 0
+     - 0
+     - 5,905
+     - partition inputs buffered; IR 1.43%, DRC, clocks and LVS pass; the ECO's second pass stopped on DRT-0218
+   * - `r24 <r24_top_partition_inputs.rst>`_
+     - rpc_top_b
+     - global route (detailed route stopped)
+     - -66.5
+     - -400.6
+     - +3.3
+     - 0
+     -
+     -
+     - west ports' repeaters back and forth across the cluster
