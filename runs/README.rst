@@ -298,3 +298,23 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      -
      -
      - west ports' repeaters back and forth across the cluster
+   * - `r25 <r25_top_port_repeaters.rst>`_
+     - rpc_top
+     - sign-off
+     - +4.0
+     - 0
+     - -18.2
+     - 0
+     - 0
+     - 5,875
+     - west ports' repeaters rebuilt; equiv, rtl, gatesim, IR, DRC and clocks pass; hold and slew open
+   * - `r25 <r25_top_port_repeaters.rst>`_
+     - rpc_top_b
+     - global route (detailed route stopped)
+     - -15.8
+     - -62.1
+     - +4.8
+     - 0
+     -
+     -
+     - desc paths to the east partitions met at global route

@@ -10,21 +10,20 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 ![rpc_port routed (r18)](runs/images/rpc_port_r18.png)
 
-![rpc_top routed (r19)](runs/images/rpc_top_r19.png)
+![rpc_top routed (r25)](runs/images/rpc_top_r25.png)
 
 ## Targets and results
 
 Partition figures come from commit `19eaa4d` and run r18, the frozen RTL laid
-out at 151.2 by 75.6 um, which signs off. Top figures come from commit
-`a4155f8` and run r19, placed and routed on r16's partition views (the same
-abstract, byte for byte) and taken through its ECO, final stage and sign-off
-on r18's final views. Both runs went at six to ten threads beside each
-other, not at the Makefile's seven and fourteen. Revision B's column comes
-from run r22 at commit `5303c02`, whose sign-off fails on function; the
-flow's fix is commit `6a3bc29`. The top runs r21 and r22 of both revisions
-ran at seven threads each, detailed routing included. Runs are recorded in
-[runs/](runs/README.rst). Every SRAM timing figure is an estimate, because
-both macros have a typical view only.
+out at 151.2 by 75.6 um, which signs off. Top figures come from run r25 of
+revision A: its clock tree stage at commit `649d1e6`, its global route at
+commit `fd41a27` and everything after it at that commit, on r18's partition
+views, at seven threads a stage, and its sign-off at commit `ed9d017`.
+Revision B's column comes from run r22 at commit `5303c02`, whose sign-off
+fails on function; the flow's fixes since (commits `6a3bc29`, `6f8dc1c`,
+`649d1e6`, `d21706c`) took revision B to global route only, in r25. Runs are
+recorded in [runs/](runs/README.rst). Every SRAM timing figure is an
+estimate, because both macros have a typical view only.
 
 | Target | Specification | Measured | Run | Revision B |
 |---|---|---|---|---|
@@ -32,27 +31,27 @@ both macros have a typical view only.
 | Latency, accept to result | at most 12 cycles | 8 cycles | r04, r18 | the same RTL |
 | Worst multicast wait | 19 cycles | 13 cycles in the directed case `mc_worst` | bench | the same RTL |
 | `rpc_port` cells | about 15,500 (first synthesis) | 16,140 synthesized, 17,626 placed with taps | r18 | the same partition |
-| `rpc_top` cells of its own | about 37,000 (first synthesis) | 37,069 synthesized, 43,113 placed | r19 | the same synthesis |
+| `rpc_top` cells of its own | about 37,000 (first synthesis) | 37,069 synthesized, 43,661 placed | r25 | the same synthesis |
 | `OVERFLOW_DEPTH` | 8 to 32 | 32 | r01 | the same RTL |
 | `rpc_port` outline | at most 11,431 um2 | 151.2 by 75.6 um, 11,430.7 um2 | r18 | the same partition |
 | Partition utilization | 54% | 55.7% routed (fill left out) | r18 | the same partition |
 | `rpc_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r18 | the same partition |
-| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; IR, DRC, slack, clocks and electrical open | r19 | `rpc_top_b`: SIGNOFF FAIL (r22): equiv, gatesim and rtl on 13 gated registers hung behind another clock gate, fixed in the flow and not yet signed off; frozen logic, hold, slew |
+| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; slack (hold) and electrical open | r25 | `rpc_top_b`: SIGNOFF FAIL (r22): equiv, gatesim and rtl on 13 gated registers hung behind another clock gate, fixed in the flow and not yet signed off; frozen logic, hold, slew |
 | `rpc_port` setup, hold | no negative slack | +4.6 ps at SS, +6.5 ps at FF | r18 | the same partition |
-| `rpc_top` setup, hold at sign-off | no negative slack | +10.7 ps at SS; hold -4.5 ps at FF on 5 scan-shift endpoints | r19 | setup met at SS; hold -9.9 ps at FF on 2 scan-shift endpoints (r22) |
-| Flat timing, both levels, one stitched SPEF | no negative slack | setup +10.7 ps at SS, hold +17.6 ps at SS and -4.5 ps at FF | r19 | setup -45.9 ps at SS on `desc3_data[5]` into the partition, hold +15.4 ps at SS (r22) |
-| Outline | about 2.4:1, at most 77,372 um2 | 431.568 by 179.28 um (2.41:1), frozen | r19 | 405.672 by 179.28 um, 72,728.9 um2 (r22) |
-| Channels between partitions | at most 12 um | 11.7 and 10.8 um, kept free of logic | r19 | the same cluster |
-| SLVT share | at most 25% | `rpc_port` 13.6% | r18 | not measured |
+| `rpc_top` setup, hold at sign-off | no negative slack | setup +4.0 ps at SS; hold -14.9 ps at SS and -18.2 ps at FF on the result registers (235 endpoints at FF) | r25 | setup met at SS; hold -9.9 ps at FF on 2 scan-shift endpoints (r22) |
+| Flat timing, both levels, one stitched SPEF | no negative slack | setup +4.0 ps at SS and +181.5 ps at FF, hold -14.9 ps at SS and -18.2 ps at FF | r25 | setup -45.9 ps at SS on `desc3_data[5]` into the partition, hold +15.4 ps at SS (r22) |
+| Outline | about 2.4:1, at most 77,372 um2 | 431.568 by 179.28 um (2.41:1), frozen | r25 | 405.672 by 179.28 um, 72,728.9 um2 (r22) |
+| Channels between partitions | at most 12 um | 11.7 and 10.8 um, kept free of logic | r25 | the same cluster |
+| SLVT share | at most 25% | `rpc_port` 13.6%, `rpc_top` 9.1% | r18, r25 | 9.5% (r22) |
 | Static IR drop, partition | 1.5% | 0.79% at 38.3 mW | r18 | the same partition |
-| Static IR drop, top, with each partition's power | 1.5% | VDD 1.82%, VSS 1.81% at the east partitions' middles | r19 | not run: the workload fails on the final netlist (r22) |
+| Static IR drop, top, with each partition's power | 1.5% | 1.43% (10.0 mV), with a wide M6 pair at each partition row's middle | r24, r25 | not run: the workload fails on the final netlist (r22) |
 | Partition clock | slew within 60 ps at TT, insertion at most 200 ps | slew 59.6 ps, port skew 32.8 ps, insertion 256 ps at SS alone and 177 ps from its pin in the top | r18, r19 | 177.3 ps from its pin (r22) |
-| Top clock | insertion at most 350 ps at SS, partitions within 68 ps of the top's mean, port registers within 47 ps | 362 ps (`axi_clk` 383 ps), partitions' flops 49 ps before the mean, port registers within 27.1 ps, one clock pin at 84.5 ps of slew at TT | r19 | clock report: 330.5 ps (`axi_clk` 332.3 ps), port registers within 32.0 ps (r22) |
-| Slew | 320 ps | partition clean; top 13 scan enable branch inputs, worst 648 ps | r18, r19 | scan enable within the limit; 9 signal pins at up to 350 ps at SS (r22) |
-| Routing, DRC and LVS | clean | partition clean; top 0 router markers, LVS clean, 2 DRC markers (M4.W.3) on the clock trunk | r18, r19 | 0 router markers after the ECO, LVS and routing pass; DRC not recorded (r22) |
-| Power at the bench's workload |  | `rpc_port` 38.3 mW, `rpc_top` 200.2 mW with its partitions | r18, r19 | not run (r22) |
-| Mutants | 85% of 30, 70% of 20 in control | `rpc_port` 30 of 30 and 17 of 20; `rpc_top` 29 of 30 and 20 of 20 | r18, r19 | pass (r22) |
-| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r18, r19 | pass (r22) |
+| Top clock | insertion at most 350 ps at SS, partitions within 68 ps of the top's mean, port registers within 47 ps | clock report: 331.0 ps (`axi_clk` 333.1 ps), partitions 177.3 to 177.5 ps from their pins, port registers within 38.9 ps; sign-off's clocks check passes | r25 | clock report: 330.5 ps (`axi_clk` 332.3 ps), port registers within 32.0 ps (r22) |
+| Slew | 320 ps | partition clean; top 8 pins at SS, worst 493 ps at a partition input's buffer across `u_port0` | r18, r25 | scan enable within the limit; 9 signal pins at up to 350 ps at SS (r22) |
+| Routing, DRC and LVS | clean | partition clean; top 0 router markers, DRC and LVS clean | r18, r25 | 0 router markers after the ECO, LVS and routing pass; DRC not recorded (r22) |
+| Power at the bench's workload |  | `rpc_port` 38.3 mW, `rpc_top` 200.5 mW with its partitions | r18, r25 | not run (r22) |
+| Mutants | 85% of 30, 70% of 20 in control | `rpc_port` 30 of 30 and 17 of 20; `rpc_top` passes | r18, r25 | pass (r22) |
+| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r18, r19; passes in r25 | pass (r22) |
 | Revision B | east edge 6% west, at most 72,729 um2 | laid out in r21 and r22 at 405.672 by 179.28 um (72,728.9 um2), r22's pins at revision A's places; not signed off | r21, r22 | see the column |
 
 ## Status
@@ -66,41 +65,32 @@ that the descriptor budgets count from, its compare channels and VLAN pool
 SRAM have extra straps, and a stage after the ECO routes the last markers'
 nets again.
 
-The top has its designed clock trunk to the partitions, keeps logic out of
-the channels (whose full tracks had detoured the clock nets), and gives the
-result registers and the pass-through stages line trees of their own. Its
-sign-off (r19) ends in SIGNOFF OPEN with 26 checks passed, among them LVS,
-routing, macros, levels, setup at every corner, equivalence, RTL, the bench,
-coverage and mutants.
+The top (revision A, r25) has its designed clock trunk to the partitions,
+keeps logic out of the channels, gives the result registers and the
+pass-through stages line trees of their own, hangs each far flop on a copy
+of its own clock driver, buffers every slow partition input at its pin and
+builds the west ports' repeaters along their routes. Its sign-off passes
+every check but two: IR (1.43%), DRC, LVS, routing, clocks, setup at every
+corner, equivalence, the RTL comparison, gate-level simulation, the bench,
+coverage, mutants and the rest. Open, each in `signoff/pending`: hold at
+SS, TT and FF on the result registers against the policy registers
+(-18.2 ps at FF on 235 endpoints), and 8 pins over the slew limit, where two
+desc1 inputs cross `u_port0` from the west strip to their partition input
+buffers with no row under them (493 ps). The ECO places the hold buffers,
+but its routing of them leaves markers and is not kept. Flat timing finds
+the same hold miss; the project's clock report, scan shift through every
+chain and the SLVT share (9.1%) pass.
+`signoff run signoff/rpc_top.toml` on r25 ends in SIGNOFF OPEN: 29 checks
+passed, slack and electrical open.
 
-Open, each in `signoff/pending`: the top's hold at FF (-4.5 ps on five
-scan-shift endpoints), its static drop (1.82% at the partitions' middles),
-13 scan enable branch inputs over the slew limit, one clock pin
-(`core_rst_n_reg`) at 84.5 ps of slew at TT, two DRC markers where the
-trunk's double-width rule meets the clk pin on M4, and the top's insertion of
-362 ps against the cap of 350 ps. The partition's insertion of 256 ps alone
-(177 ps from its pin inside the top) is over the design review's cap of
-200 ps in its own run. The ECO repair that would close the top's hold and
-clock pin routed with 11 markers and was not kept.
-
-Runs r21 and r22 laid out both revisions with the flow's fixes for those
-rows, and r22's sign-off found them working where they reach: the `clocks`
-check passes (top insertion 330.5 ps on revision B's flat layout, the far
-clock pins on leaves of their own), the scan enable tree meets the slew
-limit, and router markers end at 0. The same sign-off fails on function on
-both revisions: 13 gated policy registers had been hung on a clock leaf
-behind another clock gate, and equivalence, gate-level simulation and the
-RTL comparison caught them. The flow now copies each far flop's own driver
-(commit `6a3bc29`); that layout is not signed off, so the top's figures of
-record stay r19's. Also open from r22: hold of the result registers against
-the policy registers at FF (-15.7 ps on revision A, whose clock comes 32 to
-38 ps a repeated segment late once routed), revision B's frozen logic
-(revision B is repaired again, 4,754 cells differ), and flat setup -45.9 ps
-on revision B into a partition's intake register. The drop fix (a wide M6
-pair at each partition row's middle, 1.82% to 0.99% in a solve of the
-partitions' current) is in both layouts but was not measured by sign-off,
-whose power check needs the workload. The hand-off manifest and release 1.0
-are not done.
+Revision B: r22's layout is the last one routed and signed off (SIGNOFF
+FAIL on function, since fixed in the flow). Its frozen-logic miss came from
+stitching its own scan chains; it now stitches in revision A's order. r25
+took it to global route with the west ports' repeaters rebuilt (setup
+-15.8 ps, hold +4.8 ps); its detailed route was stopped, once by the
+kernel for want of memory, and its database waits for the next run. The
+hand-off manifest and release 1.0 are not done, and `make signoff` from a
+clean checkout has not been run.
 
 ## RTL freeze
 
@@ -152,10 +142,11 @@ from the one that the top was laid out on. `make handoff` copies each level's vi
 with a manifest, `make maps-rpc_port maps-rpc_top` draws the routing usage
 and drop maps, `make doc-pins` writes the pin table of the integration
 notes, `make final-rpc_top_b` lays out revision B with its pins taken from
-revision A's final DEF, `make check-pins-b check-partitions-b` compares
+revision A's final DEF and its scan chains in revision A's order, `make check-pins-b check-partitions-b` compares
 revision B with revision A, and `make checks-b` runs those and the flat
-timing, clock, scan, SLVT and floorplan checks on revision B. `make signoff` runs the flows and checks from a clean
-checkout.
+timing, clock, scan, SLVT and floorplan checks on revision B. `make signoff` runs the flows, sign-off and checks of
+both levels and both revisions and the hand-off from a clean checkout; it
+takes hours and has not yet been run from a clean checkout.
 
 ## Layout of the repository
 
