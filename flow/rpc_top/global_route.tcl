@@ -159,6 +159,113 @@ proc buffer_partition_inputs {limit cell} {
   puts "grt: $added partition inputs over $limit ps given a $cell beside their pin"
   return $added
 }
+
+# Split long wires over the partitions
+# A wire from the west strip over u_port0 to a partition input's buffer in
+# the vertical channel runs about 163 um, and no repeater of repair_design
+# stays on it: each is placed on the straight line over the partition and
+# legalized back into the strip. Eight such wires left the partition
+# input's edge at up to 493 ps at SS against the limit of 320 ps (r25
+# revision A, 392 ps at its global route); desc1_data[2]'s ran 156 um on M2
+# along the horizontal channel. The driver's strength does not mend it:
+# BUFx16f drivers on the 141 slowest such wires took the slowest from
+# 392 ps to 374 ps on the same routes. Every net that spans more than the
+# reach, in um, and whose slowest load is slower than the slew given, in
+# ps, gets a repeater halfway, in whichever of the horizontal channel and
+# the north and south strips lies nearest the midpoint.
+proc split_long_wires {reach slew cell} {
+  set span [database_units $reach]
+  set die [[block] getDieArea]
+  set north [[[block] findInst u_port0] getBBox]
+  set south [[[block] findInst u_port2] getBBox]
+  set bands [list [expr {([$north yMin] + [$south yMax]) / 2}] \
+    [expr {([$north yMax] + [$die yMax]) / 2}] [expr {([$die yMin] + [$south yMin]) / 2}]]
+  set splits {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set slowest 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+      }
+    }
+    if {$driver eq "" || $loads eq {} || $slowest <= $slew} {
+      continue
+    }
+    lassign [$driver getAvgXY] found dx dy
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set lx [expr {$lx + $x}]
+      set ly [expr {$ly + $y}]
+    }
+    set lx [expr {$lx / [llength $loads]}]
+    set ly [expr {$ly / [llength $loads]}]
+    if {abs($lx - $dx) + abs($ly - $dy) <= $span} {
+      continue
+    }
+    set mx [expr {($dx + $lx) / 2}]
+    set my [expr {($dy + $ly) / 2}]
+    set band [lindex [lsort -real -command [list apply {{my a b} {
+      expr {abs($a - $my) < abs($b - $my) ? -1 : 1}}} $my] $bands] 0]
+    lappend splits $net $loads [microns $mx] [microns $band]
+  }
+  # every net is timed before any buffer goes in
+  set added 0
+  foreach {net loads x y} $splits {
+    set pins {}
+    foreach load $loads {
+      lappend pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    while {[[block] findInst long_wire_$::long_wire_count] ne "NULL"} {
+      incr ::long_wire_count
+    }
+    set name long_wire_$::long_wire_count
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name $name -net_name ${name}_net
+    incr added
+  }
+  puts "grt: $added wires over $reach um with loads slower than $slew ps split halfway by a $cell"
+  return $added
+}
+set long_wire_count 0
+set long_wire_reach 100
+set long_wire_slew 150
+set long_wire_buffer BUFx12f_ASAP7_75t_R
+
+# Hold into the result registers
+# The result registers hang on a line tree of their own at the end of a
+# 355 um branch whose delay is mostly wire, and the registers that launch
+# into them on the tree builder's buffers. At r25's global route the worst
+# hold into them was +8.5 ps at FF; routed and extracted it was -18.2 ps
+# on 235 endpoints (res0_pools[22]_reg/D: the capture clock 8.7 ps later,
+# the launch clock 10.1 ps earlier and the data 4.6 ps faster than global
+# routing estimated). Their inputs keep 217 ps of setup slack at SS, so hold
+# repair at this stage gives them 30 ps more margin, by a hold uncertainty
+# on their clock pins in place of the SDC's 8 ps, for the repair alone.
+set result_hold_uncertainty [expr {8 + 30}]
+proc repair_hold_with_result_margin {margin} {
+  set pins [get_pins -of_objects [get_cells res*_reg] -filter "name == CLK"]
+  if {[llength $pins] == 0} {
+    error "grt: no result register clock pins"
+  }
+  set_clock_uncertainty -hold $::result_hold_uncertainty $pins
+  repair_timing -hold -hold_margin $margin
+  repair_shift_hold $margin
+  unset_clock_uncertainty -hold $pins
+  read_constraints $::env(FLOW_SDC)
+  puts "grt: hold repaired with $::result_hold_uncertainty ps of hold uncertainty at [llength $pins] result registers"
+}
+
 set partition_input_count 0
 set partition_input_slew 100
 set partition_input_buffer BUFx4_ASAP7_75t_R
@@ -181,15 +288,37 @@ foreach round {1 2} {
   # global route reached 2 of its 3 pins) after GRT-0304 warnings that the
   # routes of a cell's swapped pins could not be restored from its guides.
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
-  repair_timing -hold -hold_margin $hold_margin
-  repair_shift_hold $hold_margin
+  repair_hold_with_result_margin $hold_margin
   keep_in_west_strip
   detailed_placement -max_displacement {80 45}
+  if {[split_long_wires $long_wire_reach $long_wire_slew $long_wire_buffer] > 0} {
+    detailed_placement -max_displacement {80 45}
+  }
   check_placement -verbose
   global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_grt_congestion_round$round.rpt -verbose
   estimate_parasitics -global_routing
   report_stage $results 5_1_grt_round$round
 }
+
+# split the wires that the last round's routes leave slow
+# A repeater that repair_design puts on a wire over a partition is
+# legalized back to where it came from, and its net is timed on a
+# placement estimate until it is routed: r26's first attempt split 263
+# wires in its first round and 116 in its second, and the second round's
+# route still left desc1_data[105] at 398 ps into its partition input
+# buffer, over one 193 um wire from a repair buffer in the west strip. The
+# wires that the last route leaves slow are split once more, on their
+# routes, and only their nets are routed again: a third full route (r26's
+# second attempt) moved other nets enough to take setup from -13.2 ps to
+# -49.1 ps on the AXI read data, and left logic pins at up to 334 ps.
+global_route -start_incremental
+if {[split_long_wires $long_wire_reach $long_wire_slew $long_wire_buffer] > 0} {
+  detailed_placement -max_displacement {80 45}
+  check_placement -verbose
+}
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_round3.rpt
+estimate_parasitics -global_routing
+report_stage $results 5_1_grt_round3
 global_connect
 check_supplies
 
