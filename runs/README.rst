@@ -318,3 +318,13 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      -
      -
      - desc paths to the east partitions met at global route
+   * - `r26 <r26_top_result_hold.rst>`_
+     - rpc_top
+     - sign-off
+     - +25.7
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 6,039
+     - hold margin at the result registers, long wires split; SIGNOFF PASS (release run, 31 checks)

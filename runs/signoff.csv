@@ -15,15 +15,15 @@ rpc_port,timed_endpoints,16354
 rpc_port,wire_length_um,217856
 rpc_top,bench_latency_max_cycles,8
 rpc_top,bench_sustained_interval_cycles,3
-rpc_top,cell_area_um2,5874.54
+rpc_top,cell_area_um2,6038.83
 rpc_top,core_area_um2,77138.5
 rpc_top,die_area_um2,77371.5
 rpc_top,excepted_endpoints,0
 rpc_top,exceptions,2
-rpc_top,hold_slack_ns,-0.018194
+rpc_top,hold_slack_ns,0.002393
 rpc_top,period_ns,0.943
-rpc_top,power_mw,200.526
-rpc_top,setup_slack_ns,0.00404
+rpc_top,power_mw,200.728
+rpc_top,setup_slack_ns,0.025729
 rpc_top,synth_cells,37069
 rpc_top,timed_endpoints,28184
-rpc_top,wire_length_um,624456
+rpc_top,wire_length_um,630612
