@@ -12,3 +12,4 @@ and the pool that owns it. It is built in ASAP7 at 1.06 GHz.
    plan
    integration
    design_review
+   release

@@ -33,11 +33,12 @@ them by STA. You must therefore deliver both to the block's ports from one
 source, with aligned rising edges and the same arrival. In scan shift both
 clocks run at 10 ns.
 
-The insertion delays below are the mean arrival at the registers, measured
-on the routed layouts of runs r18 (partition) and r19 (top) at SS, by the
-project's clock report on the flat layout and by sign-off at each corner.
-The top's insertion is planned at most 350 ps at SS and is over that
-figure, as listed under open items.
+The insertion delays below are the mean arrival at the registers,
+measured on the routed layouts of runs r18 (partition) and r26 (top,
+revision A): the SS figure of the partition inside the top comes from the
+project's clock report on the flat layout, every other figure from
+sign-off at its corner. The top's insertion is planned at most 350 ps at
+SS.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +48,9 @@ figure, as listed under open items.
      - TT
      - FF
    * - ``clk``, the top's own registers
-     - 362 ps
-     - see the Liberty views
-     - see the Liberty views
+     - 332 ps
+     - 262 ps
+     - 226 ps
    * - ``clk``, each partition's registers from its ``clk`` pin
      - 177 ps
      -
@@ -59,14 +60,15 @@ figure, as listed under open items.
      - 192 ps
      - 161 ps
    * - ``axi_clk``, the AXI slave's registers
-     - 383 ps
-     - see the Liberty views
-     - see the Liberty views
+     - 333 ps
+     - 248 ps
+     - 198 ps
 
 The partition's figure alone is sign-off's, with the partition's own clock
 port driven by a BUFx4 cell; inside the top its pin is driven by the
 trunk's column buffer, which gives the lower figure. The partitions' clock
-pins see 136 to 140 ps at SS from the top's ``clk`` port.
+pins see 130 to 134 ps at SS from the top's ``clk`` port. The top's port
+registers lie within 38.2 ps of the mean at SS.
 
 Resets
 ------
@@ -147,10 +149,10 @@ The block routes signals on M1 to M7. Its supply straps run on M6 and M7 over
 the whole die, and the chip's grid connects to the M7 straps.
 
 The table of every pin by edge, layer and offset follows, for both
-revisions. It is generated from the final DEFs of run r22 by
-``scripts/pin_table.py`` (``make doc-pins``); revision A's pins there are
-r19's, pin for pin, and revision B's are revision A's with the east pins
-moved with the edge, as the project's pin comparison checks.
+revisions. It is generated from the final DEFs of run r26 by
+``scripts/pin_table.py`` (``make doc-pins``), which wrote the same table as
+from r22's; revision B's pins are revision A's with the east pins moved
+with the edge, as the project's pin comparison checks on r26.
 
 .. include:: pins.rst
 
@@ -195,11 +197,11 @@ Power and supply drop
 ---------------------
 
 At the bench's workload, sign-off reads 38.3 mW for one partition (run r18)
-and 200.2 mW for the whole block with its four partitions (run r19), at TT.
-The static drop inside the partition is 0.79% with its own straps as ideal
-sources. For the whole block, with each partition's power taken at its
-middle and the M7 straps as ideal sources, the drop is 1.82% on VDD and 1.81% on VSS, over the
-limit of 1.5%, as listed under open items.
+and 200.7 mW for the whole block with its four partitions (run r26,
+revision A), at TT. The static drop inside the partition is 0.79% with its
+own straps as ideal sources. For the whole block, with each partition's
+power taken at its middle and the M7 straps as ideal sources, the drop is
+1.43% (10.0 mV), within the limit of 1.5%.
 
 Partition budgets
 -----------------
@@ -240,22 +242,16 @@ Open items
 These items are open at the time of writing. Each one stands in the
 project's pending list with its figure.
 
-* Hold at FF misses by 4.5 ps on five scan-shift paths from the pass-through
-  stage 1 into the multicast queues' stall registers.
-* The static drop of the whole block is 1.82%, at the middle of each east
-  partition.
-* Thirteen inputs of the scan enable tree's upper branches exceed the slew
-  limit of 320 ps (worst 648 ps), in scan and in functional mode.
-* The clock pin of ``core_rst_n_reg`` has 84.5 ps of slew at TT, over the
-  limit of 60 ps.
-* Two DRC markers (M4.W.3) lie on the clock trunk beside the ``clk`` pin.
-* The top's insertion is 362 ps for ``clk`` and 383 ps for ``axi_clk`` at SS,
-  over the planned 350 ps.
-* Revision B is laid out (r22) but not signed off: its sign-off fails on a
-  clock fault of the flow that the next layout removes, so its figures and
-  views are not given; its pins are final.
-* The hand-off views and their manifest are not yet built from final
-  databases of both revisions.
+* Revision B (run r26) is laid out and its timing meets at every corner,
+  but it is not signed off: 21 pins of one net exceed the slew limit of
+  320 ps (worst 342 ps at SS), and the clock of ``core_rst_n_reg`` arrives
+  48.9 ps after the mean at SS, over the 47.1 ps allowed for port
+  registers. The project's clock report also finds ``axi_clk`` at
+  356.7 ps on revision B, over the planned 350 ps.
+* On both revisions some west ports meet their first buffer east of the
+  west strip (57 on revision A, 68 on revision B); every west port is
+  buffered in the top, and timing and slew meet on revision A.
+* The hand-off views and their manifest are not yet built.
 
 Revision B
 ----------
@@ -268,5 +264,8 @@ along the edge and move west by the same 25.896 um. The partitions, the RTL and 
 revision A; the top is buffered and repaired again inside the narrower
 outline, so its final netlist differs from revision A's in buffers and cell
 sizes. You can use revision A's timing budgets and behaviour for both.
+On revision B (run r26) sign-off finds setup +25.1 ps at SS and hold
++7.5 ps at FF, 201.0 mW at the bench's workload, and the clock insertion
+of ``clk`` at 332.2 ps at SS, as the project's clock report measures it.
 Revision A keeps the full outline until the queue manager's floorplan is
 approved.

@@ -328,3 +328,13 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 6,039
      - hold margin at the result registers, long wires split; SIGNOFF PASS (release run, 31 checks)
+   * - `r26 <r26_top_result_hold.rst>`_
+     - rpc_top_b
+     - sign-off
+     - +25.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 6,128
+     - SIGNOFF OPEN: clocks (one port register, 48.9 ps) and electrical (one net, 342 ps); equiv, rtl, frozen pass

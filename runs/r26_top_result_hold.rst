@@ -95,7 +95,7 @@ incremental global route.
      - 0
    * - standard cells, cell area
      - 45,076, 6,038.8 um2 (r25: 43,661, 5,874.5 um2)
-     - 44,590 at r25; see below
+     - 46,134, 6,122.5 um2 (r25: 44,590, 5,950.5 um2)
 
 Detailed route, ECO and final stage
 -----------------------------------
@@ -208,3 +208,85 @@ The project's checks on revision A's final layout:
        first buffer east of the strip (r22: 83); the twelve that the
        check lists are repair buffers (``wire*``) of desc1 inputs, up to
        92.3 um in
+
+Revision B: sign-off and checks
+-------------------------------
+
+The first ``signoff run signoff/rpc_top_b.toml``, with revision B's rows
+of r22 taken off the pending list and one row for the slew miss, ends::
+
+   SIGNOFF FAIL rpc_top_b (not signed off): 27 passed; failed: equiv, rtl, clocks, record; open: electrical; not applicable: antenna, rebuilt
+
+* ``equiv`` and ``rtl`` did not run: revision B's configuration still
+  named the partitions' scan inputs as inserted ports, which revision A's
+  configuration had replaced by holding them at 0 (``u_port0/scan_in*
+  matches no port of the final netlist``). The configuration now holds
+  them as revision A's does.
+* ``clocks``: one port register, ``core_rst_n_reg``, 48.9 ps from the
+  mean at SS against the limit of 47.15 ps (381.1 ps against 332.2 ps).
+  Its own leaf buffer hangs on a max-length repair buffer of the clock
+  net, ``max_length12787``, over a 34.5 fF wire, and its leaf's stage
+  takes 67.3 ps; on revision A the leaf hangs on the tree's buffer
+  directly and takes 36.2 ps. Open, in ``signoff/pending``.
+* ``record``: ``runs/signoff.csv`` had no row of revision B.
+* ``electrical``: as the flow found, on the pending list.
+* Every other check passes: frozen (ports, logic and pin order against
+  revision A's final database), slack in both modes at every corner
+  (setup +25.1 ps at SS, hold +7.5 ps at FF), IR, DRC, LVS, routing,
+  gatesim, bench, coverage, mutants, power (201.0 mW) and the goal on
+  ``die_area_um2`` (72,729 um2).
+
+The second run, with the configuration mended, a pending row for the
+clock miss and ``--record``, which writes revision B's figures into
+``runs/signoff.csv`` in place of comparing them, ends::
+
+   SIGNOFF OPEN rpc_top_b (not signed off): 29 passed; open: clocks, electrical; not applicable: antenna, rebuilt, record
+
+``equiv`` and ``rtl`` pass. Setup +25.1 ps at SS, +184.2 ps at TT and
++245.8 ps at FF; hold +7.7 ps at SS, +10.5 ps at TT and +7.5 ps at FF; IR
+1.43% (10.0 mV); 201.0 mW; 46,214 placed cells of 6,128.4 um2; 690,187 um
+of wire; 0 DRC markers.
+
+The project's checks on revision B's final layout, run one by one with
+the commands of ``make checks-b``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - pins against revision A (``scripts/compare_pins.py``)
+     - PASS: 715 north, 576 south and 520 west pins unmoved, 284 east
+       pins in order and at their offsets from the east edge
+   * - partitions against the partition's GDS (``scripts/match_partitions.py``)
+     - PASS: every ``rpc_port`` equals the partition GDS and stands where
+       revision A places it
+   * - flat timing
+     - PASS: SS setup +24.9 ps and hold +7.7 ps, FF setup +212.2 ps and
+       hold +3.3 ps
+   * - clock report
+     - FAIL: ``clk`` 332.2 ps, partitions 177.4 to 177.7 ps from their
+       pins, but port registers up to 48.9 ps from the mean (limit
+       47.1 ps) and ``axi_clk`` 356.7 ps (limit 350 ps); revision A's
+       ``axi_clk`` is 332.7 ps
+   * - scan shift
+     - PASS
+   * - SLVT share
+     - PASS: 8.5%
+   * - floorplan
+     - fails on the west strip buffers alone: 98 ports at placement, 68
+       on the final database
+
+Both clock misses of revision B come from its clock tree stage, which is
+r24's; neither is fixed here.
+
+Layouts
+-------
+
+.. image:: images/rpc_top_r26.png
+
+Revision A, routed (``flow/lib/layout_image.py``).
+
+.. image:: images/rpc_top_b_r26.png
+
+Revision B, routed.

@@ -27,3 +27,17 @@ rpc_top,setup_slack_ns,0.025729
 rpc_top,synth_cells,37069
 rpc_top,timed_endpoints,28184
 rpc_top,wire_length_um,630612
+rpc_top_b,bench_latency_max_cycles,8
+rpc_top_b,bench_sustained_interval_cycles,3
+rpc_top_b,cell_area_um2,6128.37
+rpc_top_b,core_area_um2,72505.5
+rpc_top_b,die_area_um2,72728.9
+rpc_top_b,excepted_endpoints,0
+rpc_top_b,exceptions,2
+rpc_top_b,hold_slack_ns,0.007477
+rpc_top_b,period_ns,0.943
+rpc_top_b,power_mw,200.947
+rpc_top_b,setup_slack_ns,0.02512
+rpc_top_b,synth_cells,37069
+rpc_top_b,timed_endpoints,28184
+rpc_top_b,wire_length_um,690187

@@ -56,8 +56,7 @@ stage = "layout"
 reason = "the top's scan segments are swapped in and stitched by the flow after floorplan"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["u_port0/scan_in*"]
+hold = { "u_port0/scan_in*" = 0 }
 stage = "layout"
 reason = "the flow puts each core chain's top segment between scan_in and the first partition after global placement, so u_port0's scan inputs are driven by the last top flop of their segment and no longer by scan_in"
 

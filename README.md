@@ -10,20 +10,23 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 ![rpc_port routed (r18)](runs/images/rpc_port_r18.png)
 
-![rpc_top routed (r25)](runs/images/rpc_top_r25.png)
+![rpc_top routed (r26)](runs/images/rpc_top_r26.png)
+
+![rpc_top_b routed (r26)](runs/images/rpc_top_b_r26.png)
 
 ## Targets and results
 
 Partition figures come from commit `19eaa4d` and run r18, the frozen RTL laid
-out at 151.2 by 75.6 um, which signs off. Top figures come from run r25 of
-revision A: its clock tree stage at commit `649d1e6`, its global route at
-commit `fd41a27` and everything after it at that commit, on r18's partition
-views, at seven threads a stage, and its sign-off at commit `ed9d017`.
-Revision B's column comes from run r22 at commit `5303c02`, whose sign-off
-fails on function; the flow's fixes since (commits `6a3bc29`, `6f8dc1c`,
-`649d1e6`, `d21706c`) took revision B to global route only, in r25. Runs are
-recorded in [runs/](runs/README.rst). Every SRAM timing figure is an
-estimate, because both macros have a typical view only.
+out at 151.2 by 75.6 um, which signs off. Top figures come from run r26 of
+revision A: its clock tree stage from r24 at commit `649d1e6`, its global
+route and everything after it at commit `70d6065`, on r18's partition views,
+at seven threads a stage, and its sign-off (SIGNOFF PASS, release run) with
+the pending list and `runs/signoff.csv` of commit `9f5b5b5`. Revision B's
+column comes from the same run r26, laid out at commit `70d6065`, and its
+sign-off ran with the configuration, pending list and `runs/signoff.csv` of
+the commit that records r26's revision B. Runs are recorded in [runs/](runs/README.rst).
+Every SRAM timing figure is an estimate, because both macros have a typical
+view only.
 
 | Target | Specification | Measured | Run | Revision B |
 |---|---|---|---|---|
@@ -31,66 +34,73 @@ estimate, because both macros have a typical view only.
 | Latency, accept to result | at most 12 cycles | 8 cycles | r04, r18 | the same RTL |
 | Worst multicast wait | 19 cycles | 13 cycles in the directed case `mc_worst` | bench | the same RTL |
 | `rpc_port` cells | about 15,500 (first synthesis) | 16,140 synthesized, 17,626 placed with taps | r18 | the same partition |
-| `rpc_top` cells of its own | about 37,000 (first synthesis) | 37,069 synthesized, 43,661 placed | r25 | the same synthesis |
+| `rpc_top` cells of its own | about 37,000 (first synthesis) | 37,069 synthesized, 45,076 placed | r26 | the same synthesis; 46,214 placed |
 | `OVERFLOW_DEPTH` | 8 to 32 | 32 | r01 | the same RTL |
 | `rpc_port` outline | at most 11,431 um2 | 151.2 by 75.6 um, 11,430.7 um2 | r18 | the same partition |
 | Partition utilization | 54% | 55.7% routed (fill left out) | r18 | the same partition |
-| `rpc_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r18 | the same partition |
-| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF OPEN, 29 checks passed; slack (hold) and electrical open | r25 | `rpc_top_b`: SIGNOFF FAIL (r22): equiv, gatesim and rtl on 13 gated registers hung behind another clock gate, fixed in the flow and not yet signed off; frozen logic, hold, slew |
+| `rpc_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; its release run passes too | r18; release run r26 | the same partition |
+| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in a release run | r26 | `rpc_top_b`: SIGNOFF OPEN, 29 checks passed; clocks (one port register 48.9 ps from the mean) and electrical (one net, 21 pins at up to 342 ps) open (r26) |
 | `rpc_port` setup, hold | no negative slack | +4.6 ps at SS, +6.5 ps at FF | r18 | the same partition |
-| `rpc_top` setup, hold at sign-off | no negative slack | setup +4.0 ps at SS; hold -14.9 ps at SS and -18.2 ps at FF on the result registers (235 endpoints at FF) | r25 | setup met at SS; hold -9.9 ps at FF on 2 scan-shift endpoints (r22) |
-| Flat timing, both levels, one stitched SPEF | no negative slack | setup +4.0 ps at SS and +181.5 ps at FF, hold -14.9 ps at SS and -18.2 ps at FF | r25 | setup -45.9 ps at SS on `desc3_data[5]` into the partition, hold +15.4 ps at SS (r22) |
-| Outline | about 2.4:1, at most 77,372 um2 | 431.568 by 179.28 um (2.41:1), frozen | r25 | 405.672 by 179.28 um, 72,728.9 um2 (r22) |
-| Channels between partitions | at most 12 um | 11.7 and 10.8 um, kept free of logic | r25 | the same cluster |
-| SLVT share | at most 25% | `rpc_port` 13.6%, `rpc_top` 9.1% | r18, r25 | 9.5% (r22) |
+| `rpc_top` setup, hold at sign-off | no negative slack | setup +25.7 ps at SS, +181.1 ps at TT, +243.4 ps at FF; hold +12.0 ps at SS, +18.1 ps at TT, +2.4 ps at FF | r26 | setup +25.1 ps at SS, +184.2 ps at TT, +245.8 ps at FF; hold +7.7 ps at SS, +10.5 ps at TT, +7.5 ps at FF (r26) |
+| Flat timing, both levels, one stitched SPEF | no negative slack | setup +24.9 ps at SS and +212.6 ps at FF, hold +12.0 ps at SS and +2.4 ps at FF | r26 | setup +24.9 ps at SS and +212.2 ps at FF, hold +7.7 ps at SS and +3.3 ps at FF (r26) |
+| Outline | about 2.4:1, at most 77,372 um2 | 431.568 by 179.28 um (2.41:1), frozen | r26 | 405.672 by 179.28 um, 72,728.9 um2 (r26) |
+| Channels between partitions | at most 12 um | 11.7 and 10.8 um | r26 | the same cluster |
+| SLVT share | at most 25% | `rpc_port` 13.6%, `rpc_top` 8.7% | r18, r26 | 8.5% (r26) |
 | Static IR drop, partition | 1.5% | 0.79% at 38.3 mW | r18 | the same partition |
-| Static IR drop, top, with each partition's power | 1.5% | 1.43% (10.0 mV), with a wide M6 pair at each partition row's middle | r24, r25 | not run: the workload fails on the final netlist (r22) |
-| Partition clock | slew within 60 ps at TT, insertion at most 200 ps | slew 59.6 ps, port skew 32.8 ps, insertion 256 ps at SS alone and 177 ps from its pin in the top | r18, r19 | 177.3 ps from its pin (r22) |
-| Top clock | insertion at most 350 ps at SS, partitions within 68 ps of the top's mean, port registers within 47 ps | clock report: 331.0 ps (`axi_clk` 333.1 ps), partitions 177.3 to 177.5 ps from their pins, port registers within 38.9 ps; sign-off's clocks check passes | r25 | clock report: 330.5 ps (`axi_clk` 332.3 ps), port registers within 32.0 ps (r22) |
-| Slew | 320 ps | partition clean; top 8 pins at SS, worst 493 ps at a partition input's buffer across `u_port0` | r18, r25 | scan enable within the limit; 9 signal pins at up to 350 ps at SS (r22) |
-| Routing, DRC and LVS | clean | partition clean; top 0 router markers, DRC and LVS clean | r18, r25 | 0 router markers after the ECO, LVS and routing pass; DRC not recorded (r22) |
-| Power at the bench's workload |  | `rpc_port` 38.3 mW, `rpc_top` 200.5 mW with its partitions | r18, r25 | not run (r22) |
-| Mutants | 85% of 30, 70% of 20 in control | `rpc_port` 30 of 30 and 17 of 20; `rpc_top` passes | r18, r25 | pass (r22) |
-| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r18, r19; passes in r25 | pass (r22) |
-| Revision B | east edge 6% west, at most 72,729 um2 | laid out in r21 and r22 at 405.672 by 179.28 um (72,728.9 um2), r22's pins at revision A's places; not signed off | r21, r22 | see the column |
+| Static IR drop, top, with each partition's power | 1.5% | 1.43% (10.0 mV), with a wide M6 pair at each partition row's middle | r26 | 1.43% (10.0 mV) (r26) |
+| Partition clock | slew within 60 ps at TT, insertion at most 200 ps | slew 59.6 ps, port skew 32.8 ps, insertion 256 ps at SS alone and 177 ps from its pin in the top | r18, r26 | 177.4 ps from its pin (r26) |
+| Top clock | insertion at most 350 ps at SS, partitions within 68 ps of the top's mean, port registers within 47 ps | clock report: 332.1 ps (`axi_clk` 332.7 ps), partitions 177.4 to 177.6 ps from their pins, port registers within 38.2 ps; sign-off's clocks check passes | r26 | clock report: 332.2 ps, but `axi_clk` 356.7 ps and `core_rst_n_reg` 48.9 ps from the mean; sign-off's clocks check is open on that register (r26) |
+| Slew | 320 ps | partition and top clean | r18, r26 | 21 pins of one net at SS, worst 342.3 ps (r26) |
+| Routing, DRC and LVS | clean | partition clean; top 0 router markers, DRC and LVS clean | r18, r26 | 0 router markers, DRC and LVS clean (r26) |
+| Power at the bench's workload |  | `rpc_port` 38.3 mW, `rpc_top` 200.7 mW with its partitions | r18, r26 | 201.0 mW (r26) |
+| Mutants | 85% of 30, 70% of 20 in control | `rpc_port` 30 of 30 and 17 of 20; `rpc_top` passes | r18, r26 | pass (r26) |
+| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r18, r19; passes in r26 | pass (r26) |
+| Revision B | east edge 6% west, at most 72,729 um2 | laid out in r26 at 405.672 by 179.28 um (72,728.9 um2), its pins at revision A's places and its partitions equal to the partition's GDS (the project's pin and partition checks pass) | r26 | see the column |
 
 ## Status
 
 Closed: the specification and reference model, the full RTL of both levels
 (frozen), the self-checking testbench with the directed multicast case, the
 constraints of both levels and modes, and the partition: `signoff run
-signoff/rpc_port.toml` ends in SIGNOFF PASS with 29 checks (r18). Its
+signoff/rpc_port.toml` ends in SIGNOFF PASS with 29 checks (r18), and
+so does its release run (r26). Its
 intake registers are clocked from leaves of their own at the mean arrival
 that the descriptor budgets count from, its compare channels and VLAN pool
 SRAM have extra straps, and a stage after the ECO routes the last markers'
 nets again.
 
-The top (revision A, r25) has its designed clock trunk to the partitions,
-keeps logic out of the channels, gives the result registers and the
-pass-through stages line trees of their own, hangs each far flop on a copy
-of its own clock driver, buffers every slow partition input at its pin and
-builds the west ports' repeaters along their routes. Its sign-off passes
-every check but two: IR (1.43%), DRC, LVS, routing, clocks, setup at every
-corner, equivalence, the RTL comparison, gate-level simulation, the bench,
-coverage, mutants and the rest. Open, each in `signoff/pending`: hold at
-SS, TT and FF on the result registers against the policy registers
-(-18.2 ps at FF on 235 endpoints), and 8 pins over the slew limit, where two
-desc1 inputs cross `u_port0` from the west strip to their partition input
-buffers with no row under them (493 ps). The ECO places the hold buffers,
-but its routing of them leaves markers and is not kept. Flat timing finds
-the same hold miss; the project's clock report, scan shift through every
-chain and the SLVT share (9.1%) pass.
-`signoff run signoff/rpc_top.toml` on r25 ends in SIGNOFF OPEN: 29 checks
-passed, slack and electrical open.
+The top, revision A (r26): `signoff run signoff/rpc_top.toml --release`
+ends in SIGNOFF PASS with 31 checks, so revision A is signed off. It has
+its designed clock trunk to the partitions, gives the result registers and
+the pass-through stages line trees of their own, hangs each far flop on a
+copy of its own clock driver, buffers every slow partition input at its
+pin, builds the west ports' repeaters along their routes, repairs hold
+into the result registers with 30 ps more margin at global route and
+splits every long slow wire halfway. The project's own checks on it pass:
+the clock report, flat timing at SS and FF, scan shift through every chain
+and the SLVT share (8.7%). The floorplan check fails on one row, the west
+strip buffers (83 west ports at placement and 57 on the final database
+meet their first buffer east of the strip), which stands in
+`signoff/pending`.
 
-Revision B: r22's layout is the last one routed and signed off (SIGNOFF
-FAIL on function, since fixed in the flow). Its frozen-logic miss came from
-stitching its own scan chains; it now stitches in revision A's order. r25
-took it to global route with the west ports' repeaters rebuilt (setup
--15.8 ps, hold +4.8 ps); its detailed route was stopped, once by the
-kernel for want of memory, and its database waits for the next run. The
-hand-off manifest and release 1.0 are not done, and `make signoff` from a
-clean checkout has not been run.
+Revision B (r26): `signoff run signoff/rpc_top_b.toml` ends in SIGNOFF OPEN
+with 29 checks passed and two open, each in `signoff/pending`: clocks
+(`core_rst_n_reg` 48.9 ps from the mean at SS against 47.15 ps, its own
+leaf hung behind a max-length repair buffer) and electrical (one routed
+net of 64 loads from a BUFx5, 21 pins at up to 342 ps). Frozen logic and
+pin order against revision A, equivalence, the RTL comparison, gate-level
+simulation, timing at every corner, IR, DRC and LVS pass. The project's
+pin and partition comparisons, flat timing, scan shift and the SLVT share
+pass on it; its clock report fails (`axi_clk` 356.7 ps against the plan's
+350 ps, and the same register), and so does the floorplan check's west
+strip row.
+
+Not done: the hand-off (`make handoff` and its manifest) and `make signoff`
+from a clean checkout. The partition's repair and marker stages' inputs
+have changed since r18 (the ECO library, commits `a4155f8` to `fd41a27`),
+so `make` would redo the partition from its repair stage, and that rerun
+has not been made; release 1.0 is not declared (see
+[doc/release.rst](doc/release.rst)).
 
 ## RTL freeze
 
