@@ -25,6 +25,16 @@ set hold_margin 15
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_buffer BUFx8_ASAP7_75t_L
 set line_tree_leaves 6
+# A delay chain whose flops come more than the tolerance, in ps, off the
+# target is trimmed with these cells at the pin (trim_clock_delay); a far
+# flop more than its tolerance off is fed from another level of its tree
+# (balance_own_leaf). On r24's trees, revision A's chains and far flops
+# came within 8 and 15 ps of the target at the tree stage, and revision
+# B's AXI chain 18.3 ps over and core_rst_n_reg 49.7 ps over.
+set clock_trim_tolerance 10.0
+set clock_trim_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_SL
+  BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_SL BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R}
+set far_flop_tolerance 20.0
 
 # routing
 # Global routing keeps a quarter of the tracks free on M2 to M5, as global

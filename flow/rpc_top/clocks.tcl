@@ -341,3 +341,137 @@ proc far_clock_flops {reach} {
   }
   return $far
 }
+
+# Return the instance that drives a net, or "" when a port or nothing does.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Take a buffer out, joining its loads to its input net.
+proc take_out_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach load [$output getITerms] {
+    if {[$load isInputSignal]} {
+      $load disconnect
+      $load connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+# Trim a legalized delay chain to a target mean arrival, in ps.
+# delay_clock_pin adds whole stages of about 20 ps, and legalization moves
+# them afterwards: on revision B's tree (r24), the AXI chain ended 18.3 ps
+# over its target at the tree stage, and axi_clk's flops came 24.5 ps after
+# the core flops' mean at sign-off (356.7 ps against 332.2 ps at SS, over
+# the plan's 350 ps), where revision A's chain ended 6.1 ps short and its
+# flops came within 1 ps of the mean. A chain more than the tolerance off
+# its target loses its last stage while it is over by more than half a
+# stage, and the stage at the pin then takes whichever of the candidate
+# cells brings the mean nearest the target. Returns 1 when the chain changed.
+proc trim_clock_delay {pin sinks target tolerance candidates name} {
+  estimate_parasitics -placement
+  set error [expr {[mean_arrival $sinks] - $target}]
+  if {abs($error) <= $tolerance} {
+    puts [format "cts: %s's flops %+.1f ps off the target, chain kept" $pin $error]
+    return 0
+  }
+  set step 20.0
+  if {[dict exists $::clock_delay_steps $pin]} {
+    set step [dict get $::clock_delay_steps $pin]
+  }
+  set removed 0
+  set untrimmed $error
+  while {$error > $step / 2} {
+    set stage [net_driver [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
+    if {$stage eq "" || ![string match ${name}_* [$stage getName]]} {
+      break
+    }
+    take_out_buffer $stage
+    incr removed
+    estimate_parasitics -placement
+    set error [expr {[mean_arrival $sinks] - $target}]
+  }
+  set stage [net_driver [[sta::sta_to_db_pin [get_pins $pin]] getNet]]
+  if {$stage eq "" || ![string match ${name}_* [$stage getName]]} {
+    puts [format "cts: %s's flops %+.1f ps off the target after %d stages taken out, no stage left" \
+      $pin $error $removed]
+    return [expr {$removed > 0}]
+  }
+  set best [[$stage getMaster] getName]
+  set best_error $error
+  foreach cell $candidates {
+    if {$cell eq [[$stage getMaster] getName]} {
+      continue
+    }
+    replace_cell [$stage getName] $cell
+    estimate_parasitics -placement
+    set trial [expr {[mean_arrival $sinks] - $target}]
+    if {abs($trial) < abs($best_error)} {
+      set best $cell
+      set best_error $trial
+    }
+  }
+  if {$best ne [[$stage getMaster] getName]} {
+    replace_cell [$stage getName] $best
+  }
+  puts [format "cts: %s's chain trimmed from %+.1f ps: %d stages taken out, %s at the pin as %s, %+.1f ps off" \
+    $pin $untrimmed $removed [$stage getName] $best $best_error]
+  return 1
+}
+
+# Feed a far flop's own leaf from the level of its tree that brings the
+# flop nearest a target arrival, in ps, when the flop is more than the
+# tolerance off it. The levels are the nets up the tree from the leaf's
+# input, through buffers only, so that a gated flop keeps its gate.
+# On revision B (r24's tree), core_rst_n_reg's own leaf was fed from a
+# max-length repair buffer of the leaf that the tree builder gave it,
+# 101 um away: the flop came 49.7 ps after the core flops' mean at the tree
+# stage, and 48.9 ps after the port registers' mean at sign-off, over the
+# port skew limit of 47.15 ps. Revision A's far flops came within 15 ps of
+# the mean at the tree stage. Returns 1 when the flop was more than the
+# tolerance off.
+proc balance_own_leaf {inst target tolerance} {
+  set pin [get_pins [$inst getName]/CLK]
+  set leaf [net_driver [[$inst findITerm CLK] getNet]]
+  set input [$leaf findITerm A]
+  estimate_parasitics -placement
+  set error [expr {[get_property $pin arrival_max_rise] - $target}]
+  if {abs($error) <= $tolerance} {
+    return 0
+  }
+  set levels {}
+  set net [$input getNet]
+  while {$net ne "NULL" && [llength $levels] < 4} {
+    lappend levels $net
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set best [lindex $levels 0]
+  set best_error $error
+  foreach net [lrange $levels 1 end] {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set trial [expr {[get_property $pin arrival_max_rise] - $target}]
+    if {abs($trial) < abs($best_error)} {
+      set best $net
+      set best_error $trial
+    }
+  }
+  $input disconnect
+  $input connect $best
+  puts [format "cts: %s %+.1f ps off the mean, its leaf fed from %s, %+.1f ps off" \
+    [$inst getName] $error [$best getName] $best_error]
+  return 1
+}

@@ -228,6 +228,20 @@ foreach pass {1 2} {
   check_placement -verbose
 }
 
+# trim the legalized chains that are more than the tolerance off the target
+estimate_parasitics -placement
+set target [mean_arrival $core_flops]
+set trimmed 0
+dict for {net pins} $line_flops {
+  incr trimmed [trim_clock_delay ${net}_buffer/A $pins $target $clock_trim_tolerance $clock_trim_cells ${net}_delay]
+}
+incr trimmed [trim_clock_delay $axi_root_pin [flop_clock_pins axi_clk] $target $clock_trim_tolerance \
+  $clock_trim_cells axi_clk_delay]
+if {$trimmed > 0} {
+  detailed_placement -max_displacement {80 45}
+  check_placement -verbose
+}
+
 # give the flops far from their leaf a leaf of their own
 # core_rst_n_reg stands under the rst_n pin in the north strip, and the tree
 # builder hung it on a leaf buffer 87 um away in the top region, so that its
@@ -239,6 +253,15 @@ foreach name $far_flops {
 }
 puts "cts: [llength $far_flops] flops far from their leaf on leaves of their own"
 detailed_placement -max_displacement {80 45}
+
+# feed each far flop's leaf from the level of its tree nearest the mean
+estimate_parasitics -placement
+set target [mean_arrival $core_flops]
+set balanced 0
+foreach name $far_flops {
+  incr balanced [balance_own_leaf [[block] findInst $name] $target $far_flop_tolerance]
+}
+puts [format "cts: %d of %d far flops fed from another level, for %.1f ps" $balanced [llength $far_flops] $target]
 
 # time the balanced tree
 read_constraints $::env(FLOW_SDC)

@@ -237,6 +237,58 @@ proc split_long_wires {reach slew cell} {
   puts "grt: $added wires over $reach um with loads slower than $slew ps split halfway by a $cell"
   return $added
 }
+# Size up the buffers that drive many loads on a slow net
+# Routed and extracted, the nets of 24 loads or more came up to 1.47 times
+# as slow as their global-route estimate, more than repair_design's margin
+# allows for: on revision B of r26, net6938 (64 loads, 25 um from their
+# BUFx5 driver) read 232 ps at global route and 342 ps routed, over 97 um
+# of M2 to M4 wire, against the limit of 320 ps. On that net's routes a
+# BUFx16f gave 287 ps, and a BUFx12f 295 ps. On the other such nets of
+# both revisions the ratio was 1.00 to 1.33. Each buffer that drives at
+# least the given number of loads, and whose slowest load is slower than
+# the slew given, in ps, becomes the cell given in its own flavour.
+proc size_fanout_drivers {loads slew size} {
+  set sized {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if {$driver eq "" || [llength $pins] < $loads} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^BUFx[0-9a-z]+_(ASAP7_75t_[A-Z]+)$} $master -> flavour] || [string match ${size}_* $master]} {
+      continue
+    }
+    set slowest 0.0
+    foreach pin $pins {
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+    if {$slowest > $slew} {
+      lappend sized [$driver getName] ${size}_$flavour $slowest [llength $pins]
+    }
+  }
+  foreach {name cell slowest count} $sized {
+    replace_cell $name $cell
+    puts [format "grt: %s (%d loads, %.1f ps) sized to %s" $name $count $slowest $cell]
+  }
+  set count [expr {[llength $sized] / 4}]
+  puts "grt: $count buffers driving $loads loads or more on nets slower than $slew ps sized to $size"
+  return $count
+}
+set fanout_loads 24
+set fanout_slew 210
+set fanout_buffer BUFx16f
+
 set long_wire_count 0
 set long_wire_reach 100
 set long_wire_slew 150
@@ -283,6 +335,7 @@ detailed_placement
 foreach round {1 2} {
   buffer_partition_inputs $partition_input_slew $partition_input_buffer
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  size_fanout_drivers $fanout_loads $fanout_slew $fanout_buffer
   # Pin swaps and gate clones are left out, as in the ECO: on revision A
   # of r25 the first round's setup repair stopped on RSZ-0074 (a net's
   # global route reached 2 of its 3 pins) after GRT-0304 warnings that the
@@ -312,7 +365,9 @@ foreach round {1 2} {
 # second attempt) moved other nets enough to take setup from -13.2 ps to
 # -49.1 ps on the AXI read data, and left logic pins at up to 334 ps.
 global_route -start_incremental
-if {[split_long_wires $long_wire_reach $long_wire_slew $long_wire_buffer] > 0} {
+set changed [split_long_wires $long_wire_reach $long_wire_slew $long_wire_buffer]
+incr changed [size_fanout_drivers $fanout_loads $fanout_slew $fanout_buffer]
+if {$changed > 0} {
   detailed_placement -max_displacement {80 45}
   check_placement -verbose
 }
