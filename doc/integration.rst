@@ -34,7 +34,7 @@ source, with aligned rising edges and the same arrival. In scan shift both
 clocks run at 10 ns.
 
 The insertion delays below are the mean arrival at the registers,
-measured on the routed layouts of runs r18 (partition) and r26 (top,
+measured on the routed layouts of runs r18 (partition) and r27 (top,
 revision A): the SS figure of the partition inside the top comes from the
 project's clock report on the flat layout, every other figure from
 sign-off at its corner. The top's insertion is planned at most 350 ps at
@@ -48,9 +48,9 @@ SS.
      - TT
      - FF
    * - ``clk``, the top's own registers
-     - 332 ps
-     - 262 ps
-     - 226 ps
+     - 335 ps
+     - 265 ps
+     - 229 ps
    * - ``clk``, each partition's registers from its ``clk`` pin
      - 177 ps
      -
@@ -64,11 +64,16 @@ SS.
      - 248 ps
      - 198 ps
 
+On revision B (r27) the top's own ``clk`` registers come at 332, 261 and
+225 ps, and the ``axi_clk`` registers at 340, 251 and 199 ps, at SS, TT
+and FF.
+
 The partition's figure alone is sign-off's, with the partition's own clock
 port driven by a BUFx4 cell; inside the top its pin is driven by the
 trunk's column buffer, which gives the lower figure. The partitions' clock
-pins see 130 to 134 ps at SS from the top's ``clk`` port. The top's port
-registers lie within 38.2 ps of the mean at SS.
+pins see 129 to 134 ps at SS from the top's ``clk`` port (132 to 137 ps
+on revision B). The top's port registers lie within 28.6 ps of the mean
+at every corner on revision A, and within 41.8 ps (at FF) on revision B.
 
 Resets
 ------
@@ -149,10 +154,10 @@ The block routes signals on M1 to M7. Its supply straps run on M6 and M7 over
 the whole die, and the chip's grid connects to the M7 straps.
 
 The table of every pin by edge, layer and offset follows, for both
-revisions. It is generated from the final DEFs of run r26 by
+revisions. It is generated from the final DEFs of run r27 by
 ``scripts/pin_table.py`` (``make doc-pins``), which wrote the same table as
-from r22's; revision B's pins are revision A's with the east pins moved
-with the edge, as the project's pin comparison checks on r26.
+from r22's and r26's; revision B's pins are revision A's with the east pins
+moved with the edge, as the project's pin comparison checks on r27.
 
 .. include:: pins.rst
 
@@ -197,8 +202,8 @@ Power and supply drop
 ---------------------
 
 At the bench's workload, sign-off reads 38.3 mW for one partition (run r18)
-and 200.7 mW for the whole block with its four partitions (run r26,
-revision A), at TT. The static drop inside the partition is 0.79% with its
+and 201.0 mW for the whole block with its four partitions (run r27, on
+either revision), at TT. The static drop inside the partition is 0.79% with its
 own straps as ideal sources. For the whole block, with each partition's
 power taken at its middle and the M7 straps as ideal sources, the drop is
 1.43% (10.0 mV), within the limit of 1.5%.
@@ -240,18 +245,13 @@ Open items
 ----------
 
 These items are open at the time of writing. Each one stands in the
-project's pending list with its figure.
+project's pending list with its figure, or in the release notes.
 
-* Revision B (run r26) is laid out and its timing meets at every corner,
-  but it is not signed off: 21 pins of one net exceed the slew limit of
-  320 ps (worst 342 ps at SS), and the clock of ``core_rst_n_reg`` arrives
-  48.9 ps after the mean at SS, over the 47.1 ps allowed for port
-  registers. The project's clock report also finds ``axi_clk`` at
-  356.7 ps on revision B, over the planned 350 ps.
 * On both revisions some west ports meet their first buffer east of the
-  west strip (57 on revision A, 68 on revision B); every west port is
-  buffered in the top, and timing and slew meet on revision A.
-* The hand-off views and their manifest are not yet built.
+  west strip (57 on revision A, 68 on revision B, run r27); every west
+  port is buffered in the top, and timing and slew meet on both.
+* Release 1.0 is not declared: ``make signoff`` has not yet been run from
+  a clean checkout.
 
 Revision B
 ----------
@@ -264,8 +264,9 @@ along the edge and move west by the same 25.896 um. The partitions, the RTL and 
 revision A; the top is buffered and repaired again inside the narrower
 outline, so its final netlist differs from revision A's in buffers and cell
 sizes. You can use revision A's timing budgets and behaviour for both.
-On revision B (run r26) sign-off finds setup +25.1 ps at SS and hold
-+7.5 ps at FF, 201.0 mW at the bench's workload, and the clock insertion
-of ``clk`` at 332.2 ps at SS, as the project's clock report measures it.
+Revision B is signed off (run r27): sign-off finds setup +25.2 ps at SS
+and hold +7.6 ps at FF, 201.0 mW at the bench's workload, and the
+project's clock report the insertion of ``clk`` at 332.0 ps and of
+``axi_clk`` at 340.0 ps at SS.
 Revision A keeps the full outline until the queue manager's floorplan is
 approved.

@@ -10,10 +10,11 @@ recorded in ``runs/``.
 Status
 ------
 
-Release 1.0 is not declared. ``rpc_port`` and revision A of ``rpc_top``
-pass sign-off in release runs; revision B, ``rpc_top_b``, is open on two
-items, the hand-off views are not built, and ``make signoff`` has not been
-run from a clean checkout.
+Release 1.0 is not declared. ``rpc_port`` and both revisions of
+``rpc_top`` pass sign-off, and the hand-off views are built, but ``make
+signoff`` has not been run from a clean checkout with an empty build
+folder: the tops were rebuilt from synthesis by the committed flow (r27),
+the partition only from its repair stage.
 
 Levels and revisions
 --------------------
@@ -26,17 +27,17 @@ Levels and revisions
      - ``signoff run``
      - ``signoff run --release``
    * - ``rpc_port``
-     - r18
+     - r18 (its repair, marker and final stages run again in r27, the same layout)
      - SIGNOFF PASS, 29 checks (r18)
      - SIGNOFF PASS, 29 checks (r26, at commit ``70d6065``)
    * - ``rpc_top`` (revision A)
-     - r26
-     - SIGNOFF FAIL on ``record`` alone, against r25's figures; 30 checks passed (r26, commit ``70d6065``)
-     - SIGNOFF PASS, 31 checks (r26, with ``runs/signoff.csv`` of commit ``9f5b5b5``)
+     - r27
+     - SIGNOFF PASS, 30 checks (r27, run with ``--record``)
+     - RELEASE_A
    * - ``rpc_top_b`` (revision B)
-     - r26
-     - SIGNOFF OPEN, 29 checks passed; clocks and electrical open (r26, run with ``--record``)
-     - not run: two items are open, which the release bars fail
+     - r27
+     - SIGNOFF PASS, 31 checks (r27, run with ``--record``)
+     - RELEASE_B
 
 Figures against the specification
 ---------------------------------
@@ -47,8 +48,8 @@ Figures against the specification
    * - Target
      - Specification
      - ``rpc_port`` (r18)
-     - ``rpc_top`` (r26)
-     - ``rpc_top_b`` (r26)
+     - ``rpc_top`` (r27)
+     - ``rpc_top_b`` (r27)
    * - Clock
      - 1.06 GHz (943 ps)
      - met
@@ -57,18 +58,23 @@ Figures against the specification
    * - Setup at SS, TT, FF
      - no negative slack
      - +4.6 ps at SS
-     - +25.7, +181.1, +243.4 ps
-     - +25.1, +184.2, +245.8 ps
+     - +25.2, +186.0, +240.0 ps
+     - +25.2, +180.6, +241.1 ps
    * - Hold at SS, TT, FF
      - no negative slack
      - +6.5 ps at FF
-     - +12.0, +18.1, +2.4 ps
-     - +7.7, +10.5, +7.5 ps
+     - +17.3, +20.7, +7.6 ps
+     - +10.3, +16.9, +7.6 ps
+   * - Flat timing, setup at SS, hold at FF
+     - no negative slack
+     -
+     - +24.9 ps, +3.4 ps
+     - +24.9 ps, +3.3 ps
    * - Slew
      - 320 ps
      - met
-     - met
-     - 21 pins of one net, worst 342.3 ps at SS
+     - met, slowest 262.4 ps
+     - met, slowest 300.5 ps
    * - Static IR drop
      - 1.5%
      - 0.79%
@@ -77,18 +83,23 @@ Figures against the specification
    * - Power at the bench's workload, TT
      -
      - 38.3 mW
-     - 200.7 mW
+     - 201.0 mW
      - 201.0 mW
    * - Top clock insertion at SS
      - at most 350 ps
      -
-     - 332.1 ps (``clk``), 332.7 ps (``axi_clk``)
-     - 332.2 ps (``clk``); ``axi_clk`` 356.7 ps in the project's clock report
+     - 334.9 ps (``clk``), 332.8 ps (``axi_clk``)
+     - 332.0 ps (``clk``), 340.0 ps (``axi_clk``)
+   * - Port registers from the mean, worst corner
+     - at most 47.15 ps
+     - 32.8 ps
+     - 28.6 ps (SS)
+     - 41.8 ps (FF)
    * - Partition clock insertion from its pin, SS
      - at most 200 ps
      - 177 ps in the top
      - 177.4 to 177.6 ps
-     - 177.4 to 177.7 ps
+     - 177.5 to 177.6 ps
    * - Outline
      - at most 11,431 um2 (partition), 77,372 um2 (A), 72,729 um2 (B)
      - 11,430.7 um2
@@ -97,13 +108,13 @@ Figures against the specification
    * - Cell area
      -
      - 3,005.2 um2
-     - 6,038.8 um2
-     - 6,128.4 um2
+     - 6,106.3 um2
+     - 6,167.4 um2
    * - SLVT share
      - at most 25%
      - 13.6%
-     - 8.7%
-     - 8.5%
+     - 8.6%
+     - 8.6%
    * - DRC, LVS, routing
      - clean
      - clean
@@ -113,23 +124,17 @@ Figures against the specification
 Open items
 ----------
 
-Each item below stands in ``signoff/pending`` with its figure.
+Each item below stands in ``signoff/pending`` with its figure, or is
+named here as open for the release.
 
-* ``rpc_top_b`` clocks: ``core_rst_n_reg`` 48.9 ps from the mean at SS
-  against the limit of 47.15 ps; its own clock leaf hangs on a
-  max-length repair buffer of the clock net over a 34.5 fF wire.
-* ``rpc_top_b`` electrical: one routed net of 64 loads (60 fF) from a
-  BUFx5, 21 pins at up to 342.3 ps at SS; two ECO repairs of it did not
-  route clean.
-* The project's clock report on revision B: ``axi_clk`` at 356.7 ps at SS
-  against the plan's 350 ps, and the register above.
 * The project's floorplan check: west ports that meet their first buffer
   east of the west strip (83 on revision A and 98 on revision B at
-  placement).
-* Not a pending row, but open for the release: the hand-off views and
-  their manifest (``make handoff``), and ``make signoff`` from a clean
-  checkout, which would also redo the partition from its repair stage,
-  whose ECO library has changed since r18.
+  placement, 57 and 68 on the final databases).
+* Open for the release, not a pending row: ``make signoff`` from a clean
+  checkout with an empty build folder. r27 reran the partition from its
+  repair stage alone; its earlier stages, at the pinned thread count, may
+  not give r18's layout again, and the partition would then need its
+  sign-off again.
 
 Known limits
 ------------

@@ -338,3 +338,23 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 6,128
      - SIGNOFF OPEN: clocks (one port register, 48.9 ps) and electrical (one net, 342 ps); equiv, rtl, frozen pass
+   * - `r27 <r27_top_trimmed_clocks.rst>`_
+     - rpc_top
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,106
+     - from synthesis at the pinned thread counts, chains trimmed, fanout buffers sized; SIGNOFF PASS (30 checks)
+   * - `r27 <r27_top_trimmed_clocks.rst>`_
+     - rpc_top_b
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,167
+     - ``core_rst_n_reg`` fed one level up, AXI chain trimmed, ``net6938``'s buffer sized; SIGNOFF PASS (31 checks)

@@ -15,29 +15,29 @@ rpc_port,timed_endpoints,16354
 rpc_port,wire_length_um,217856
 rpc_top,bench_latency_max_cycles,8
 rpc_top,bench_sustained_interval_cycles,3
-rpc_top,cell_area_um2,6038.83
+rpc_top,cell_area_um2,6106.29
 rpc_top,core_area_um2,77138.5
 rpc_top,die_area_um2,77371.5
 rpc_top,excepted_endpoints,0
 rpc_top,exceptions,2
-rpc_top,hold_slack_ns,0.002393
+rpc_top,hold_slack_ns,0.007611
 rpc_top,period_ns,0.943
-rpc_top,power_mw,200.728
-rpc_top,setup_slack_ns,0.025729
+rpc_top,power_mw,201.028
+rpc_top,setup_slack_ns,0.025179
 rpc_top,synth_cells,37069
 rpc_top,timed_endpoints,28184
-rpc_top,wire_length_um,630612
+rpc_top,wire_length_um,631793
 rpc_top_b,bench_latency_max_cycles,8
 rpc_top_b,bench_sustained_interval_cycles,3
-rpc_top_b,cell_area_um2,6128.37
+rpc_top_b,cell_area_um2,6167.37
 rpc_top_b,core_area_um2,72505.5
 rpc_top_b,die_area_um2,72728.9
 rpc_top_b,excepted_endpoints,0
 rpc_top_b,exceptions,2
-rpc_top_b,hold_slack_ns,0.007477
+rpc_top_b,hold_slack_ns,0.007567
 rpc_top_b,period_ns,0.943
-rpc_top_b,power_mw,200.947
-rpc_top_b,setup_slack_ns,0.02512
+rpc_top_b,power_mw,201.041
+rpc_top_b,setup_slack_ns,0.025221
 rpc_top_b,synth_cells,37069
 rpc_top_b,timed_endpoints,28184
-rpc_top_b,wire_length_um,690187
+rpc_top_b,wire_length_um,692023

@@ -10,21 +10,20 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 ![rpc_port routed (r18)](runs/images/rpc_port_r18.png)
 
-![rpc_top routed (r26)](runs/images/rpc_top_r26.png)
+![rpc_top routed (r27)](runs/images/rpc_top_r27.png)
 
-![rpc_top_b routed (r26)](runs/images/rpc_top_b_r26.png)
+![rpc_top_b routed (r27)](runs/images/rpc_top_b_r27.png)
 
 ## Targets and results
 
 Partition figures come from commit `19eaa4d` and run r18, the frozen RTL laid
-out at 151.2 by 75.6 um, which signs off. Top figures come from run r26 of
-revision A: its clock tree stage from r24 at commit `649d1e6`, its global
-route and everything after it at commit `70d6065`, on r18's partition views,
-at seven threads a stage, and its sign-off (SIGNOFF PASS, release run) with
-the pending list and `runs/signoff.csv` of commit `9f5b5b5`. Revision B's
-column comes from the same run r26, laid out at commit `70d6065`, and its
-sign-off ran with the configuration, pending list and `runs/signoff.csv` of
-the commit that records r26's revision B. Runs are recorded in [runs/](runs/README.rst).
+out at 151.2 by 75.6 um, which signs off; r27's rerun of its repair, marker
+and final stages with the committed flow gave the same layout (the same
+netlist, DEF and views; the GDS the same shape for shape). Top figures, for
+both revisions, come from run r27: laid out from synthesis with the flow of
+commit `87b26de` on the partition's final views, at the Makefile's pinned
+thread counts, and signed off (SIGNOFF PASS on each) with the pending list
+and `runs/signoff.csv` of the commit that records r27. Runs are recorded in [runs/](runs/README.rst).
 Every SRAM timing figure is an estimate, because both macros have a typical
 view only.
 
@@ -34,28 +33,28 @@ view only.
 | Latency, accept to result | at most 12 cycles | 8 cycles | r04, r18 | the same RTL |
 | Worst multicast wait | 19 cycles | 13 cycles in the directed case `mc_worst` | bench | the same RTL |
 | `rpc_port` cells | about 15,500 (first synthesis) | 16,140 synthesized, 17,626 placed with taps | r18 | the same partition |
-| `rpc_top` cells of its own | about 37,000 (first synthesis) | 37,069 synthesized, 45,076 placed | r26 | the same synthesis; 46,214 placed |
+| `rpc_top` cells of its own | about 37,000 (first synthesis) | 37,069 synthesized, 46,007 in the final netlist (taps and fill aside) | r27 | the same synthesis; 46,757 |
 | `OVERFLOW_DEPTH` | 8 to 32 | 32 | r01 | the same RTL |
 | `rpc_port` outline | at most 11,431 um2 | 151.2 by 75.6 um, 11,430.7 um2 | r18 | the same partition |
 | Partition utilization | 54% | 55.7% routed (fill left out) | r18 | the same partition |
 | `rpc_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; its release run passes too | r18; release run r26 | the same partition |
-| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in a release run | r26 | `rpc_top_b`: SIGNOFF OPEN, 29 checks passed; clocks (one port register 48.9 ps from the mean) and electrical (one net, 21 pins at up to 342 ps) open (r26) |
+| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r27 | `rpc_top_b`: SIGNOFF PASS, 31 checks (r27) |
 | `rpc_port` setup, hold | no negative slack | +4.6 ps at SS, +6.5 ps at FF | r18 | the same partition |
-| `rpc_top` setup, hold at sign-off | no negative slack | setup +25.7 ps at SS, +181.1 ps at TT, +243.4 ps at FF; hold +12.0 ps at SS, +18.1 ps at TT, +2.4 ps at FF | r26 | setup +25.1 ps at SS, +184.2 ps at TT, +245.8 ps at FF; hold +7.7 ps at SS, +10.5 ps at TT, +7.5 ps at FF (r26) |
-| Flat timing, both levels, one stitched SPEF | no negative slack | setup +24.9 ps at SS and +212.6 ps at FF, hold +12.0 ps at SS and +2.4 ps at FF | r26 | setup +24.9 ps at SS and +212.2 ps at FF, hold +7.7 ps at SS and +3.3 ps at FF (r26) |
-| Outline | about 2.4:1, at most 77,372 um2 | 431.568 by 179.28 um (2.41:1), frozen | r26 | 405.672 by 179.28 um, 72,728.9 um2 (r26) |
-| Channels between partitions | at most 12 um | 11.7 and 10.8 um | r26 | the same cluster |
-| SLVT share | at most 25% | `rpc_port` 13.6%, `rpc_top` 8.7% | r18, r26 | 8.5% (r26) |
+| `rpc_top` setup, hold at sign-off | no negative slack | setup +25.2 ps at SS, +186.0 ps at TT, +240.0 ps at FF; hold +17.3 ps at SS, +20.7 ps at TT, +7.6 ps at FF | r27 | setup +25.2 ps at SS, +180.6 ps at TT, +241.1 ps at FF; hold +10.3 ps at SS, +16.9 ps at TT, +7.6 ps at FF (r27) |
+| Flat timing, both levels, one stitched SPEF | no negative slack | setup +24.9 ps at SS and +209.6 ps at FF, hold +17.3 ps at SS and +3.4 ps at FF | r27 | setup +24.9 ps at SS and +206.6 ps at FF, hold +10.3 ps at SS and +3.3 ps at FF (r27) |
+| Outline | about 2.4:1, at most 77,372 um2 | 431.568 by 179.28 um (2.41:1), frozen | r27 | 405.672 by 179.28 um, 72,728.9 um2 (r27) |
+| Channels between partitions | at most 12 um | 11.7 and 10.8 um | r27 | the same cluster |
+| SLVT share | at most 25% | `rpc_port` 13.6%, `rpc_top` 8.6% | r18, r27 | 8.6% (r27) |
 | Static IR drop, partition | 1.5% | 0.79% at 38.3 mW | r18 | the same partition |
-| Static IR drop, top, with each partition's power | 1.5% | 1.43% (10.0 mV), with a wide M6 pair at each partition row's middle | r26 | 1.43% (10.0 mV) (r26) |
-| Partition clock | slew within 60 ps at TT, insertion at most 200 ps | slew 59.6 ps, port skew 32.8 ps, insertion 256 ps at SS alone and 177 ps from its pin in the top | r18, r26 | 177.4 ps from its pin (r26) |
-| Top clock | insertion at most 350 ps at SS, partitions within 68 ps of the top's mean, port registers within 47 ps | clock report: 332.1 ps (`axi_clk` 332.7 ps), partitions 177.4 to 177.6 ps from their pins, port registers within 38.2 ps; sign-off's clocks check passes | r26 | clock report: 332.2 ps, but `axi_clk` 356.7 ps and `core_rst_n_reg` 48.9 ps from the mean; sign-off's clocks check is open on that register (r26) |
-| Slew | 320 ps | partition and top clean | r18, r26 | 21 pins of one net at SS, worst 342.3 ps (r26) |
-| Routing, DRC and LVS | clean | partition clean; top 0 router markers, DRC and LVS clean | r18, r26 | 0 router markers, DRC and LVS clean (r26) |
-| Power at the bench's workload |  | `rpc_port` 38.3 mW, `rpc_top` 200.7 mW with its partitions | r18, r26 | 201.0 mW (r26) |
-| Mutants | 85% of 30, 70% of 20 in control | `rpc_port` 30 of 30 and 17 of 20; `rpc_top` passes | r18, r26 | pass (r26) |
-| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r18, r19; passes in r26 | pass (r26) |
-| Revision B | east edge 6% west, at most 72,729 um2 | laid out in r26 at 405.672 by 179.28 um (72,728.9 um2), its pins at revision A's places and its partitions equal to the partition's GDS (the project's pin and partition checks pass) | r26 | see the column |
+| Static IR drop, top, with each partition's power | 1.5% | 1.43% (10.0 mV), with a wide M6 pair at each partition row's middle | r27 | 1.43% (10.0 mV) (r27) |
+| Partition clock | slew within 60 ps at TT, insertion at most 200 ps | slew 59.6 ps, port skew 32.8 ps, insertion 256 ps at SS alone and 177.4 to 177.6 ps from its pin in the top | r18, r27 | 177.5 to 177.6 ps from its pin (r27) |
+| Top clock | insertion at most 350 ps at SS, partitions within 68 ps of the top's mean, port registers within 47 ps | clock report: 334.9 ps (`axi_clk` 332.8 ps), port registers within 28.6 ps; sign-off's port skew at most 28.6 ps (SS), 25.9 ps (TT), 25.8 ps (FF) | r27 | clock report: 332.0 ps (`axi_clk` 340.0 ps), port registers within 32.5 ps; sign-off's port skew at most 32.5, 36.7 and 41.8 ps (r27) |
+| Slew | 320 ps | partition clean; top's slowest pin 262.4 ps | r18, r27 | slowest pin 300.5 ps at SS (r27) |
+| Routing, DRC and LVS | clean | partition clean; top 0 router markers, DRC and LVS clean | r18, r27 | 0 router markers, DRC and LVS clean (r27) |
+| Power at the bench's workload |  | `rpc_port` 38.3 mW, `rpc_top` 201.0 mW with its partitions | r18, r27 | 201.0 mW (r27) |
+| Mutants | 85% of 30, 70% of 20 in control | `rpc_port` 30 of 30 and 17 of 20; `rpc_top` passes | r18, r27 | pass (r27) |
+| Coverage of lines and branches | 90% | 99.7% (`rpc_top`), 100% (`rpc_port`) | r18, r19; passes in r27 | pass (r27) |
+| Revision B | east edge 6% west, at most 72,729 um2 | laid out in r27 at 405.672 by 179.28 um (72,728.9 um2), its pins at revision A's places and its partitions equal to the partition's GDS (the project's pin and partition checks pass); signed off | r27 | see the column |
 
 ## Status
 
@@ -69,38 +68,44 @@ that the descriptor budgets count from, its compare channels and VLAN pool
 SRAM have extra straps, and a stage after the ECO routes the last markers'
 nets again.
 
-The top, revision A (r26): `signoff run signoff/rpc_top.toml --release`
-ends in SIGNOFF PASS with 31 checks, so revision A is signed off. It has
-its designed clock trunk to the partitions, gives the result registers and
-the pass-through stages line trees of their own, hangs each far flop on a
-copy of its own clock driver, buffers every slow partition input at its
-pin, builds the west ports' repeaters along their routes, repairs hold
-into the result registers with 30 ps more margin at global route and
-splits every long slow wire halfway. The project's own checks on it pass:
-the clock report, flat timing at SS and FF, scan shift through every chain
-and the SLVT share (8.7%). The floorplan check fails on one row, the west
-strip buffers (83 west ports at placement and 57 on the final database
-meet their first buffer east of the strip), which stands in
-`signoff/pending`.
+The top, revision A (r27): `signoff run signoff/rpc_top.toml` ends in
+SIGNOFF PASS with 30 checks, so revision A is signed off (r26's layout had
+also passed, in a release run). It has its designed clock trunk to the
+partitions, gives the result registers and the pass-through stages line
+trees of their own, trims each delay chain to its target, hangs each far
+flop on a copy of its own clock driver fed from the level of its tree
+nearest the mean, buffers every slow partition input at its pin, builds
+the west ports' repeaters along their routes, repairs hold into the result
+registers with 30 ps more margin at global route, splits every long slow
+wire halfway and sizes the buffers of slow high-fanout nets. The project's
+own checks on it pass: the clock report, flat timing at SS and FF, scan
+shift through every chain, four-state simulation and the SLVT share
+(8.6%). The floorplan check fails on one row, the west strip buffers (83
+west ports at placement and 57 on the final database meet their first
+buffer east of the strip), which stands in `signoff/pending`.
 
-Revision B (r26): `signoff run signoff/rpc_top_b.toml` ends in SIGNOFF OPEN
-with 29 checks passed and two open, each in `signoff/pending`: clocks
-(`core_rst_n_reg` 48.9 ps from the mean at SS against 47.15 ps, its own
-leaf hung behind a max-length repair buffer) and electrical (one routed
-net of 64 loads from a BUFx5, 21 pins at up to 342 ps). Frozen logic and
-pin order against revision A, equivalence, the RTL comparison, gate-level
-simulation, timing at every corner, IR, DRC and LVS pass. The project's
-pin and partition comparisons, flat timing, scan shift and the SLVT share
-pass on it; its clock report fails (`axi_clk` 356.7 ps against the plan's
-350 ps, and the same register), and so does the floorplan check's west
-strip row.
+Revision B (r27): `signoff run signoff/rpc_top_b.toml` ends in SIGNOFF PASS
+with 31 checks, so revision B is signed off. r26's two open items are
+closed: `core_rst_n_reg`'s leaf is fed one level up its tree (port skew at
+SS 32.5 ps against 47.15 ps), and the BUFx5 of `net6938` became a BUFx16f
+at global route (the slowest pin of the layout 300.5 ps against 320 ps).
+The project's pin and partition comparisons, flat timing, the clock report
+(`axi_clk` 340.0 ps against the plan's 350 ps), scan shift and the SLVT
+share (8.6%) pass on it; the floorplan check fails on the west strip row
+(98 at placement, 68 final), as on revision A.
 
-Not done: the hand-off (`make handoff` and its manifest) and `make signoff`
-from a clean checkout. The partition's repair and marker stages' inputs
-have changed since r18 (the ECO library, commits `a4155f8` to `fd41a27`),
-so `make` would redo the partition from its repair stage, and that rerun
-has not been made; release 1.0 is not declared (see
-[doc/release.rst](doc/release.rst)).
+The hand-off is built: `make handoff` writes every level's GDS, LEF,
+Liberty at SS, TT and FF, final netlist, SPEF at each corner, SDC of each
+mode and DEF into `build/handoff`, and its manifest with each view's size,
+checksum and generator is [doc/handoff_manifest.tsv](doc/handoff_manifest.tsv),
+made from r18's partition and r27's tops.
+
+Not done: `make signoff` from a clean checkout with an empty build folder.
+In r27 both tops were rebuilt from synthesis by the committed flow, and the
+partition from its repair stage (the same layout as r18), but the
+partition's earlier stages were not rerun, and at the pinned thread count
+their result may differ from r18's. Release 1.0 is therefore not declared
+(see [doc/release.rst](doc/release.rst)).
 
 ## RTL freeze
 
@@ -152,7 +157,7 @@ from the one that the top was laid out on. `make handoff` copies each level's vi
 with a manifest, `make maps-rpc_port maps-rpc_top` draws the routing usage
 and drop maps, `make doc-pins` writes the pin table of the integration
 notes, `make final-rpc_top_b` lays out revision B with its pins taken from
-revision A's final DEF and its scan chains in revision A's order, `make check-pins-b check-partitions-b` compares
+the PINS section of revision A's final DEF and its scan chains in revision A's order, `make check-pins-b check-partitions-b` compares
 revision B with revision A, and `make checks-b` runs those and the flat
 timing, clock, scan, SLVT and floorplan checks on revision B. `make signoff` runs the flows, sign-off and checks of
 both levels and both revisions and the hand-off from a clean checkout; it
