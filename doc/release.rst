@@ -11,7 +11,8 @@ Status
 ------
 
 Release 1.0 is not declared. ``rpc_port`` and both revisions of
-``rpc_top`` pass sign-off, and the hand-off views are built, but ``make
+``rpc_top`` pass sign-off, in release runs too, and the hand-off views are
+built, but ``make
 signoff`` has not been run from a clean checkout with an empty build
 folder: the tops were rebuilt from synthesis by the committed flow (r27),
 the partition only from its repair stage.
@@ -33,11 +34,11 @@ Levels and revisions
    * - ``rpc_top`` (revision A)
      - r27
      - SIGNOFF PASS, 30 checks (r27, run with ``--record``)
-     - RELEASE_A
+     - SIGNOFF PASS, 31 checks (r27, with the ``runs/signoff.csv`` of commit ``b4bc4b9``)
    * - ``rpc_top_b`` (revision B)
      - r27
      - SIGNOFF PASS, 31 checks (r27, run with ``--record``)
-     - RELEASE_B
+     - SIGNOFF PASS, 32 checks (r27, with the ``runs/signoff.csv`` of commit ``b4bc4b9``)
 
 Figures against the specification
 ---------------------------------

@@ -143,7 +143,9 @@ then left the partitions out (47.8 mW). The build's partition GDS was set
 back to r18's file, which the partition's sign-off judged and which the
 rerun's equals shape for shape, both tops were streamed again from it, and
 the second attempt of each ends in SIGNOFF PASS: 30 checks on revision A,
-31 on revision B. Its figures are the ones in ``runs/signoff.csv``.
+31 on revision B. Its figures are the ones in ``runs/signoff.csv``. With
+that table (commit ``b4bc4b9``), ``signoff run --release`` ends in SIGNOFF
+PASS on both: 31 checks on revision A, 32 on revision B.
 
 .. list-table::
    :header-rows: 1

@@ -38,7 +38,7 @@ view only.
 | `rpc_port` outline | at most 11,431 um2 | 151.2 by 75.6 um, 11,430.7 um2 | r18 | the same partition |
 | Partition utilization | 54% | 55.7% routed (fill left out) | r18 | the same partition |
 | `rpc_port` sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; its release run passes too | r18; release run r26 | the same partition |
-| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | r27 | `rpc_top_b`: SIGNOFF PASS, 31 checks (r27) |
+| `rpc_top` sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; its release run passes too (31 checks) | r27 | `rpc_top_b`: SIGNOFF PASS, 31 checks; its release run passes too (32 checks) (r27) |
 | `rpc_port` setup, hold | no negative slack | +4.6 ps at SS, +6.5 ps at FF | r18 | the same partition |
 | `rpc_top` setup, hold at sign-off | no negative slack | setup +25.2 ps at SS, +186.0 ps at TT, +240.0 ps at FF; hold +17.3 ps at SS, +20.7 ps at TT, +7.6 ps at FF | r27 | setup +25.2 ps at SS, +180.6 ps at TT, +241.1 ps at FF; hold +10.3 ps at SS, +16.9 ps at TT, +7.6 ps at FF (r27) |
 | Flat timing, both levels, one stitched SPEF | no negative slack | setup +24.9 ps at SS and +209.6 ps at FF, hold +17.3 ps at SS and +3.4 ps at FF | r27 | setup +24.9 ps at SS and +206.6 ps at FF, hold +10.3 ps at SS and +3.3 ps at FF (r27) |
@@ -69,8 +69,8 @@ SRAM have extra straps, and a stage after the ECO routes the last markers'
 nets again.
 
 The top, revision A (r27): `signoff run signoff/rpc_top.toml` ends in
-SIGNOFF PASS with 30 checks, so revision A is signed off (r26's layout had
-also passed, in a release run). It has its designed clock trunk to the
+SIGNOFF PASS with 30 checks, so revision A is signed off, and so does
+`signoff run --release` on it (31 checks). It has its designed clock trunk to the
 partitions, gives the result registers and the pass-through stages line
 trees of their own, trims each delay chain to its target, hangs each far
 flop on a copy of its own clock driver fed from the level of its tree
@@ -85,7 +85,8 @@ west ports at placement and 57 on the final database meet their first
 buffer east of the strip), which stands in `signoff/pending`.
 
 Revision B (r27): `signoff run signoff/rpc_top_b.toml` ends in SIGNOFF PASS
-with 31 checks, so revision B is signed off. r26's two open items are
+with 31 checks, so revision B is signed off, and so does its release run
+(32 checks). r26's two open items are
 closed: `core_rst_n_reg`'s leaf is fed one level up its tree (port skew at
 SS 32.5 ps against 47.15 ps), and the BUFx5 of `net6938` became a BUFx16f
 at global route (the slowest pin of the layout 300.5 ps against 320 ps).
