@@ -25,8 +25,8 @@ FORCE:
 # $(call stamp,STAMP,FILES,SETTINGS)
 define stamp
 @mkdir -p $(dir $1)
-@{ sha256sum $2; printf '%s\n' $3; } > $1.new
-@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "stamp: $(notdir $1) has new inputs"; fi
+@t=$1.new.$$$$; { sha256sum $2; printf '%s\n' $3; } > $$t; \
+  if cmp -s $$t $1; then rm $$t; else mv $$t $1; echo "stamp: $(notdir $1) has new inputs"; fi
 endef
 
 include flow/rpc_port/rules.mk
@@ -71,7 +71,32 @@ include flow/handoff.mk
 
 # sign-off of every level and revision from a clean checkout, the project's
 # own checks and the hand-off views; this takes hours and runs outside CI
-.PHONY: signoff
+# It runs in three steps, each a make of its own, so that 'make -j2 signoff'
+# lays out both revisions side by side and never signs off a top before the
+# partition whose sign-off its 'levels' check reads:
+#  1. the partition's layout and sign-off, and both revisions' layouts
+#     (revision B starts from revision A's placed pins and chain order);
+#  2. both tops' sign-off and the project's own checks;
+#  3. the hand-off views, in a make that finds revision B's database.
+# Every step runs even when an earlier one fails; the status is the worst.
+.PHONY: signoff signoff-checks
 signoff:
-	$(MAKE) -k signoff-rpc_port signoff-rpc_top check-scan check-xprop check-slvt check-flat-timing check-clocks \
-	  signoff-rpc_top_b checks-b handoff
+	status=0; \
+	$(MAKE) -k signoff-rpc_port final-rpc_top final-rpc_top_b || status=1; \
+	$(MAKE) -k signoff-rpc_top signoff-rpc_top_b signoff-checks || status=1; \
+	$(MAKE) handoff || status=1; \
+	exit $$status
+
+# the project's checks on both revisions, one at a time
+signoff-checks:
+	$(MAKE) -j1 -k check-scan check-xprop check-slvt check-flat-timing check-clocks checks-b
+
+# release runs of each level and revision, with the release bars
+.PHONY: release release-rpc_port release-rpc_top release-rpc_top_b
+release: release-rpc_port release-rpc_top release-rpc_top_b
+release-rpc_port:
+	signoff run signoff/rpc_port.toml --release -j 6 --out $(BUILD)/signoff/rpc_port_release
+release-rpc_top:
+	signoff run signoff/rpc_top.toml --release -j 6 --out $(BUILD)/signoff/rpc_top_release
+release-rpc_top_b:
+	signoff run signoff/rpc_top_b.toml --release -j 6 --out $(BUILD)/signoff/rpc_top_b_release

@@ -8,24 +8,26 @@ PORT_BUILD ?= $(BUILD)/rpc_port
 
 # revision B: the same flow inside the narrower outline
 TOP_B_DIE_WIDTH := 405.672
-# Its pins come from revision A's final DEF, and its scan chains from
-# revision A's chain order.
-final-rpc_top_b: $(TOP_BUILD)/6_final_pins.def $(TOP_BUILD)/3_1_global_chains.txt
-	$(MAKE) final-rpc_top TOP_BUILD=$(TOP_B_BUILD) TOP_DIE_WIDTH=$(TOP_B_DIE_WIDTH) TOP_PIN_REFERENCE=$(TOP_BUILD)/6_final_pins.def \
+# Its pins come from revision A's placed DEF, and its scan chains from
+# revision A's chain order, so that it can be laid out beside revision A.
+# No later stage of revision A moves a pin, and check-pins-b compares the
+# final databases of both.
+final-rpc_top_b: $(TOP_BUILD)/3_place_pins.def $(TOP_BUILD)/3_1_global_chains.txt
+	$(MAKE) final-rpc_top TOP_BUILD=$(TOP_B_BUILD) TOP_DIE_WIDTH=$(TOP_B_DIE_WIDTH) TOP_PIN_REFERENCE=$(TOP_BUILD)/3_place_pins.def \
 	  TOP_SCAN_REFERENCE=$(TOP_BUILD)/3_1_global_chains.txt
 
-# revision A's pins: the final DEF's header and PINS section, which is all
+# revision A's pins: the placed DEF's header and PINS section, which is all
 # that revision B's floorplan reads, rewritten only when they change, so
-# that a new layout of revision A with the same pins leaves revision B's
+# that a new placement of revision A with the same pins leaves revision B's
 # stages as they are
-$(TOP_BUILD)/6_final_pins.def: $(TOP_BUILD)/6_final.def
-	awk '/^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA) /{print} /^PINS /{p=1} p{print} /^END PINS/{exit}' $< > $@.new
-	@grep -q '^END PINS' $@.new || { echo "pins: no PINS section in $<"; rm $@.new; exit 1; }
+$(TOP_BUILD)/3_place_pins.def: $(TOP_BUILD)/3_place.odb
+	awk '/^(VERSION|DIVIDERCHAR|BUSBITCHARS|DESIGN|UNITS|DIEAREA) /{print} /^PINS /{p=1} p{print} /^END PINS/{exit}' $(TOP_BUILD)/3_place.def > $@.new
+	@grep -q '^END PINS' $@.new || { echo "pins: no PINS section in $(TOP_BUILD)/3_place.def"; rm $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; echo "pins: $@ has new pins"; fi
 
 # sign-off of revision B, which reads revision A's final database
 .PHONY: signoff-rpc_top_b
-signoff-rpc_top_b: final-rpc_top_b
+signoff-rpc_top_b: final-rpc_top_b $(TOP_BUILD)/6_final.odb
 	signoff run signoff/rpc_top_b.toml -j 6 --out $(BUILD)/signoff/rpc_top_b
 
 # north, south and west pins in place, east pins moved with the edge
