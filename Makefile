@@ -89,7 +89,8 @@ signoff:
 
 # the project's checks on both revisions, one at a time
 signoff-checks:
-	$(MAKE) -j1 -k check-scan check-xprop check-slvt check-flat-timing check-clocks checks-b
+	$(MAKE) -j1 -k check-scan check-xprop check-slvt check-flat-timing check-clocks check-floorplan-rpc_port \
+	  check-floorplan-rpc_top checks-b
 
 # release runs of each level and revision, with the release bars
 .PHONY: release release-rpc_port release-rpc_top release-rpc_top_b

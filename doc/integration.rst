@@ -35,7 +35,7 @@ clocks run at 10 ns.
 
 The insertion delays below are the mean arrival at the registers,
 measured on the routed layouts of runs r18 (partition) and r27 (top,
-revision A): the SS figure of the partition inside the top comes from the
+revision A), which the clean build of release 1.0 (r28) made again: the SS figure of the partition inside the top comes from the
 project's clock report on the flat layout, every other figure from
 sign-off at its corner. The top's insertion is planned at most 350 ps at
 SS.
@@ -250,8 +250,6 @@ project's pending list with its figure, or in the release notes.
 * On both revisions some west ports meet their first buffer east of the
   west strip (57 on revision A, 68 on revision B, run r27); every west
   port is buffered in the top, and timing and slew meet on both.
-* Release 1.0 is not declared: ``make signoff`` has not yet been run from
-  a clean checkout.
 
 Revision B
 ----------

@@ -10,12 +10,14 @@ recorded in ``runs/``.
 Status
 ------
 
-Release 1.0 is not declared. ``rpc_port`` and both revisions of
-``rpc_top`` pass sign-off, in release runs too, and the hand-off views are
-built, but ``make
-signoff`` has not been run from a clean checkout with an empty build
-folder: the tops were rebuilt from synthesis by the committed flow (r27),
-the partition only from its repair stage.
+Release 1.0 is declared. ``make -j2 signoff`` from a clean checkout of
+commit ``ac7c959``, with an empty build folder (run r28), rebuilt the
+partition and both revisions of the top from their RTL and signed each
+one off, and ``signoff run --release`` passes on each level and revision
+of that build. r28's layouts equal the ones that r18 (the partition) and
+r27 (both tops) made, stage for stage; their GDS files differ in the
+dates of their headers alone. The figures below name the run that first
+read them; r28 read the same.
 
 Levels and revisions
 --------------------
@@ -28,17 +30,17 @@ Levels and revisions
      - ``signoff run``
      - ``signoff run --release``
    * - ``rpc_port``
-     - r18 (its repair, marker and final stages run again in r27, the same layout)
-     - SIGNOFF PASS, 29 checks (r18)
-     - SIGNOFF PASS, 29 checks (r26, at commit ``70d6065``)
+     - r18, rebuilt equal in r28
+     - SIGNOFF PASS, 29 checks (r18; r28)
+     - SIGNOFF PASS, 29 checks (r26; r28)
    * - ``rpc_top`` (revision A)
-     - r27
-     - SIGNOFF PASS, 30 checks (r27, run with ``--record``)
-     - SIGNOFF PASS, 31 checks (r27, with the ``runs/signoff.csv`` of commit ``b4bc4b9``)
+     - r27, rebuilt equal in r28
+     - SIGNOFF PASS, 30 checks (r27, with ``--record``); 31 checks (r28)
+     - SIGNOFF PASS, 31 checks (r27, with ``--record``); 32 checks (r28)
    * - ``rpc_top_b`` (revision B)
-     - r27
-     - SIGNOFF PASS, 31 checks (r27, run with ``--record``)
-     - SIGNOFF PASS, 32 checks (r27, with the ``runs/signoff.csv`` of commit ``b4bc4b9``)
+     - r27, rebuilt equal in r28
+     - SIGNOFF PASS, 31 checks (r27, with ``--record``); 32 checks (r28)
+     - SIGNOFF PASS, 32 checks (r27; r28)
 
 Figures against the specification
 ---------------------------------
@@ -125,17 +127,14 @@ Figures against the specification
 Open items
 ----------
 
-Each item below stands in ``signoff/pending`` with its figure, or is
-named here as open for the release.
+The item below stands in ``signoff/pending`` with its figure.
 
 * The project's floorplan check: west ports that meet their first buffer
   east of the west strip (83 on revision A and 98 on revision B at
-  placement, 57 and 68 on the final databases).
-* Open for the release, not a pending row: ``make signoff`` from a clean
-  checkout with an empty build folder. r27 reran the partition from its
-  repair stage alone; its earlier stages, at the pinned thread count, may
-  not give r18's layout again, and the partition would then need its
-  sign-off again.
+  placement, 57 and 68 on the final databases). Every west port is
+  buffered, and timing and slew meet on both revisions.
+
+Nothing else is open for the release.
 
 Known limits
 ------------

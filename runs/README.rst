@@ -358,3 +358,33 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 6,167
      - ``core_rst_n_reg`` fed one level up, AXI chain trimmed, ``net6938``'s buffer sized; SIGNOFF PASS (31 checks)
+   * - `r28 <r28_clean_build.rst>`_
+     - rpc_port
+     - sign-off
+     - +4.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,005
+     - ``make -j2 signoff`` from a clean checkout; r18's layout again; SIGNOFF PASS (29 checks), release run PASS (29)
+   * - `r28 <r28_clean_build.rst>`_
+     - rpc_top
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,106
+     - the same build; r27's layout again; SIGNOFF PASS (31 checks), release run PASS (31)
+   * - `r28 <r28_clean_build.rst>`_
+     - rpc_top_b
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,167
+     - the same build; r27's layout again; SIGNOFF PASS (32 checks), release run PASS (32)

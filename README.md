@@ -16,14 +16,16 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 ## Targets and results
 
-Partition figures come from commit `19eaa4d` and run r18, the frozen RTL laid
-out at 151.2 by 75.6 um, which signs off; r27's rerun of its repair, marker
-and final stages with the committed flow gave the same layout (the same
-netlist, DEF and views; the GDS the same shape for shape). Top figures, for
-both revisions, come from run r27: laid out from synthesis with the flow of
-commit `87b26de` on the partition's final views, at the Makefile's pinned
-thread counts, and signed off (SIGNOFF PASS on each) with the pending list
-and `runs/signoff.csv` of the commit that records r27. Runs are recorded in [runs/](runs/README.rst).
+This is release 1.0 (see [doc/release.rst](doc/release.rst)). Its figures
+come from run r28, `make -j2 signoff` from a clean checkout of commit
+`ac7c959` with an empty build folder, which rebuilt every level from its RTL
+and signed each one off (its exit status is 1, from the floorplan check's west
+strip row alone). r28's layouts equal those that earlier runs made and
+judged, stage for stage (the GDS files differ in their header dates alone):
+the partition's equals r18's (the frozen RTL laid out at 151.2 by 75.6 um),
+and both revisions of the top equal r27's. The figures below therefore name
+r18 and r27, where they were first read, and r28 read the same. Runs are
+recorded in [runs/](runs/README.rst).
 Every SRAM timing figure is an estimate, because both macros have a typical
 view only.
 
@@ -99,14 +101,18 @@ The hand-off is built: `make handoff` writes every level's GDS, LEF,
 Liberty at SS, TT and FF, final netlist, SPEF at each corner, SDC of each
 mode and DEF into `build/handoff`, and its manifest with each view's size,
 checksum and generator is [doc/handoff_manifest.tsv](doc/handoff_manifest.tsv),
-made from r18's partition and r27's tops.
+from r28's clean build.
 
-Not done: `make signoff` from a clean checkout with an empty build folder.
-In r27 both tops were rebuilt from synthesis by the committed flow, and the
-partition from its repair stage (the same layout as r18), but the
-partition's earlier stages were not rerun, and at the pinned thread count
-their result may differ from r18's. Release 1.0 is therefore not declared
-(see [doc/release.rst](doc/release.rst)).
+Release 1.0 (r28): `make -j2 signoff` from a clean checkout of commit
+`ac7c959` rebuilt the partition and both revisions of the top from their RTL
+into an empty build folder and ended with SIGNOFF PASS on all three (29, 31
+and 32 checks; r27's 30 and 31 were runs with `--record`); `signoff run --release` on the same build passes on all
+three too (29, 31 and 32 checks). The project's checks gave r27's figures
+again, with the floorplan check's west strip row as the one failure, which
+stands in `signoff/pending`. r28's list of checks left out the floorplan
+checks of the partition (it passes) and of revision A (the same west strip
+row, 83 at placement); they ran by hand on the same build, and the Makefile
+now lists them. Open: the west strip row.
 
 ## RTL freeze
 
@@ -158,11 +164,17 @@ from the one that the top was laid out on. `make handoff` copies each level's vi
 with a manifest, `make maps-rpc_port maps-rpc_top` draws the routing usage
 and drop maps, `make doc-pins` writes the pin table of the integration
 notes, `make final-rpc_top_b` lays out revision B with its pins taken from
-the PINS section of revision A's final DEF and its scan chains in revision A's order, `make check-pins-b check-partitions-b` compares
+the PINS section of revision A's placed DEF (no later stage of revision A
+moves a pin, and the pin check compares both final databases) and its scan
+chains in revision A's order, so that both revisions can be laid out side by
+side, `make check-pins-b check-partitions-b` compares
 revision B with revision A, and `make checks-b` runs those and the flat
-timing, clock, scan, SLVT and floorplan checks on revision B. `make signoff` runs the flows, sign-off and checks of
-both levels and both revisions and the hand-off from a clean checkout; it
-takes hours and has not yet been run from a clean checkout.
+timing, clock, scan, SLVT and floorplan checks on revision B. `make -j2 signoff` runs the flows, sign-off and checks of
+both levels and both revisions and the hand-off from a clean checkout, in
+three steps (the layouts and the partition's sign-off, the tops' sign-off
+and the project's checks, the hand-off); from a clean checkout it took
+4 h 38 min in r28. `make release` runs `signoff run --release` on each
+level and revision.
 
 ## Layout of the repository
 
