@@ -40,8 +40,8 @@ NPROC ?= 8
 CI_OUT = $(BUILD)/ci
 SIGNOFF := signoff run -j $(NPROC)
 
-.PHONY: ci ci-model ci-function ci-flow
-ci: ci-model ci-function ci-flow
+.PHONY: ci ci-model ci-function ci-flow ci-eco
+ci: ci-model ci-function ci-flow ci-eco
 	@echo "ci: every step passed"
 
 ci-model:
@@ -66,8 +66,20 @@ ci-flow:
 	$(MAKE) check-xprop
 	$(PYTHON_EXE) scripts/scan_shift.py rpc_port
 
+# release 1.1: the patched sources, their model tests, and the partition
+# configuration's function checks (the top's shares its bench)
+ci-eco:
+	@echo "ci: release 1.1 sources, model tests and function checks"
+	$(MAKE) eco-sources
+	python3 -m pytest -q $(ECO_SRC)/tests
+	$(SIGNOFF) signoff/rpc_port_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rpc_port_eco_function
+
 include flow/checks.mk
 include flow/handoff.mk
+include flow/eco/sources.mk
+include flow/eco/rpc_port.mk
+include flow/eco/rpc_top.mk
+include flow/eco/checks.mk
 
 # sign-off of every level and revision from a clean checkout, the project's
 # own checks and the hand-off views; this takes hours and runs outside CI
@@ -77,14 +89,26 @@ include flow/handoff.mk
 #  1. the partition's layout and sign-off, and both revisions' layouts
 #     (revision B starts from revision A's placed pins and chain order);
 #  2. both tops' sign-off and the project's own checks;
-#  3. the hand-off views, in a make that finds revision B's database.
+#  3. the hand-off views, in a make that finds revision B's database;
+#  4. release 1.1: the partition's ECO on its release 1.0 database and its
+#     sign-off, and both revisions of the top on the ECO'd partition;
+#  5. both tops' release 1.1 sign-off and the project's checks on them.
 # Every step runs even when an earlier one fails; the status is the worst.
-.PHONY: signoff signoff-checks
+.PHONY: signoff signoff-checks signoff-eco
 signoff:
 	status=0; \
 	$(MAKE) -k signoff-rpc_port final-rpc_top final-rpc_top_b || status=1; \
 	$(MAKE) -k signoff-rpc_top signoff-rpc_top_b signoff-checks || status=1; \
 	$(MAKE) handoff || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# release 1.1 alone, on release 1.0's final databases
+signoff-eco:
+	status=0; \
+	$(MAKE) -k signoff-rpc_port_eco eco-rpc_top eco-rpc_top_b || status=1; \
+	$(MAKE) -k signoff-rpc_top_eco signoff-rpc_top_b_eco || status=1; \
+	$(MAKE) -j1 -k checks-eco || status=1; \
 	exit $$status
 
 # the project's checks on both revisions, one at a time
@@ -101,3 +125,7 @@ release-rpc_top:
 	signoff run signoff/rpc_top.toml --release -j 6 --out $(BUILD)/signoff/rpc_top_release
 release-rpc_top_b:
 	signoff run signoff/rpc_top_b.toml --release -j 6 --out $(BUILD)/signoff/rpc_top_b_release
+
+# release runs of release 1.1
+.PHONY: release-eco
+release-eco: release-rpc_port_eco release-rpc_top_eco release-rpc_top_b_eco

@@ -6,6 +6,9 @@ through it, in normal operation, at its limits, under errors and mode changes,
 and against its budgets. Only faults shown by a failing case were kept. The
 plan was then fixed for each of them, and rows R1 to R9 give the result. The
 revised plan was checked again in the same way, which gave rows S1 to S5.
+The plan of the release 1.1 ECO (priority-tagged frames classified as
+untagged) was checked in the same way before it was carried out, which gave
+rows E1 to E6.
 
 The last column names the bench run or the sign-off run that shows the fault
 closed. The bench runs are those of the top-level testbench, and the model
@@ -165,3 +168,63 @@ tests are those of the reference model.
        (200 ps for ``rpc_port``, 350 ps for ``rpc_top``).
      - Placed timing of both levels at SS; routed timing of ``rpc_top`` at SS
        and FF with the partitions' final views
+   * - E1
+     - medium
+     - Mirror rules of kind 0 (pool) and kind 2 (source MAC) are often written
+       with a VLAN ID field of 0. A fix that tests the rule's VLAN ID, rather
+       than the frame's, would stop them matching.
+     - Only the frame's tagged flag changes. Kind 1 compares the VLAN ID of a
+       tagged frame, so a kind-1 rule with VLAN ID 0 never matches, and the
+       other kinds never read the VLAN ID.
+     - Bench run priority_tag (kind-0 and kind-2 rules with VLAN ID 0 beside
+       kind-1 rules with VLAN ID 0 and a real VLAN ID)
+   * - E2
+     - high
+     - Each revision's release 1.0 GDS holds the release 1.0 partition. A top
+       that is timed on the new views but not streamed again ships without
+       the fix.
+     - Each revision is streamed again with the ECO'd partition's GDS in a
+       folder of its own.
+     - Revision B's partition comparison against the ECO'd partition's GDS,
+       and each revision's LVS on its new GDS (release 1.1 sign-off)
+   * - E3
+     - high
+     - The tops' synthesis stamps hash the partition's Liberty. An ECO that
+       writes its views over release 1.0's lays out both tops again and
+       leaves release 1.0 unbuildable.
+     - Every ECO stage reads release 1.0's final databases and writes only
+       its own folders (``build/rpc_port_eco``, ``build/rpc_top_eco``,
+       ``build/rpc_top_b_eco``). The released RTL, bench and scripts are not
+       changed.
+     - ``make signoff`` from a clean checkout, with release 1.0's stages
+       equal to release 1.0's
+   * - E4
+     - medium
+     - Hold repair at the flow's margin (12 ps) on the ECO'd partition, whose
+       hold is +6.5 ps at FF, buffers paths across the partition and moves
+       the input hold arcs of its Liberty.
+     - The ECO runs no repair. It checks the paths through its new cells at
+       the sign-off margins and stops if one misses, because a repair would
+       change other cells and nets.
+     - The ``cells_added``, ``cells_moved`` and ``nets_rerouted`` goals of the
+       partition's release 1.1 configuration
+   * - E5
+     - low
+     - A clean rebuild cannot equal release 1.0's manifest checksum for
+       checksum. The GDS headers carry the stream date, the SPEF files their
+       date line, and the partition's view SDC writes two derate lines in
+       either order.
+     - Equality is taken as the clean build of release 1.0 defined it:
+       databases, DEF, netlists, LEF and Liberty byte for byte, GDS record by
+       record apart from the header dates, SPEF apart from its date line, and
+       SDC apart from line order.
+     - ``make signoff`` from a clean checkout, compared with release 1.0's
+       build in that way
+   * - E6
+     - medium
+     - Sign-off draws its own mutants from the whole RTL, and the draw may
+       miss the new VLAN ID test.
+     - Each release 1.1 configuration plants a fault that drops the VLAN ID
+       test from the result unit, and the bench must fail on it.
+     - ``[[fault]]`` with ``tests/faults/eco_vid_test_dropped.patch`` in each
+       release 1.1 configuration
