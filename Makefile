@@ -80,6 +80,7 @@ include flow/eco/sources.mk
 include flow/eco/rpc_port.mk
 include flow/eco/rpc_top.mk
 include flow/eco/checks.mk
+include flow/eco/handoff.mk
 
 # sign-off of every level and revision from a clean checkout, the project's
 # own checks and the hand-off views; this takes hours and runs outside CI
@@ -92,7 +93,8 @@ include flow/eco/checks.mk
 #  3. the hand-off views, in a make that finds revision B's database;
 #  4. release 1.1: the partition's ECO on its release 1.0 database and its
 #     sign-off, and both revisions of the top on the ECO'd partition;
-#  5. both tops' release 1.1 sign-off and the project's checks on them.
+#  5. both tops' release 1.1 sign-off, the project's checks on them and the
+#     release 1.1 hand-off.
 # Every step runs even when an earlier one fails; the status is the worst.
 .PHONY: signoff signoff-checks signoff-eco
 signoff:
@@ -109,6 +111,7 @@ signoff-eco:
 	$(MAKE) -k signoff-rpc_port_eco eco-rpc_top eco-rpc_top_b || status=1; \
 	$(MAKE) -k signoff-rpc_top_eco signoff-rpc_top_b_eco || status=1; \
 	$(MAKE) -j1 -k checks-eco || status=1; \
+	$(MAKE) handoff-eco || status=1; \
 	exit $$status
 
 # the project's checks on both revisions, one at a time

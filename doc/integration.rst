@@ -198,6 +198,21 @@ override.
      - south-east
      - MX
 
+Priority-tagged frames
+----------------------
+
+From release 1.1 a frame whose VLAN tag holds VLAN ID 0 is classified as an
+untagged frame (*Interface of the receive pool classifier*, section
+Classification). It reaches the pools in ``UNTAGGED_ACCEPT`` and matches no
+VLAN mirror rule. The ports of ``rpc_top`` and the register map do not
+change. At the partition boundary ``lkp_tagged`` is now low for such a
+frame, while ``lkp_vid`` is 0 and ``lkp_vlan_pools`` can still carry the
+vector of a VLAN ID entry that holds VLAN ID 0, so logic that reads these
+pins must take the VLAN mask from ``lkp_tagged``. A VLAN ID entry or a VLAN
+mirror rule that software writes with VLAN ID 0 has no effect on
+classification. Give the pools that take priority-tagged frames in
+``UNTAGGED_ACCEPT``.
+
 Power and supply drop
 ---------------------
 

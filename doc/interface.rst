@@ -367,20 +367,31 @@ shared by all ports.
    - unicast: the hit entry's pool, if any, OR ``UC_PROMISC``;
    - multicast: the bin's row OR ``MC_PROMISC``;
    - broadcast: ``BC_ACCEPT``.
-5. **VLAN mask** ``M``. For a tagged frame the VLAN ID is compared with the
-   64 VLAN ID entries; the lowest valid entry that matches gives its pool
-   vector. ``M`` is that vector (zero without a match) OR ``VLAN_PROMISC``.
-   For an untagged frame ``M`` is ``UNTAGGED_ACCEPT``. If a unicast hit
-   entry has VLAN bypass set, its pool is added to ``M``.
+5. **VLAN mask** ``M``. A frame is tagged for classification when its
+   tagged flag is set and its VLAN ID is not 0. VLAN ID 0 is the null VLAN
+   ID of IEEE 802.1Q, so a frame whose tag holds it is priority-tagged,
+   belongs to no VLAN and is classified as an untagged frame. For a tagged
+   frame the VLAN ID is compared with the 64 VLAN ID entries, and the lowest
+   valid entry that matches gives its pool vector. ``M`` is that vector (zero
+   without a match) OR ``VLAN_PROMISC``. For an untagged or priority-tagged
+   frame ``M`` is ``UNTAGGED_ACCEPT``, so the vector of a VLAN ID entry never
+   enters it, even for an entry that holds VLAN ID 0. If a unicast hit entry
+   has VLAN bypass set, its pool is added to ``M``. This is the rule of
+   release 1.1. Release 1.0 took a priority-tagged frame as a tagged frame
+   of VLAN 0, whose ``M`` was the vector of a valid entry holding VLAN ID 0
+   OR ``VLAN_PROMISC``.
 6. The vector is ``A & M``.
 7. **Loopback pruning.** If the loopback flag is set, the source pool's bit is
    cleared.
 8. **Mirror rules.** Each enabled rule adds its destination pool when it
    matches. Kind 0 matches when the vector after step 7 holds the rule's
-   pool. Kind 1 matches a tagged frame whose VLAN ID equals the rule's.
-   Kind 2 matches when the source MAC equals the rule's. Kind 3 never
-   matches. Mirror copies are added after pruning, so a rule can deliver a
-   looped-back frame to its source pool.
+   pool. Kind 1 matches a frame that is tagged as step 5 defines and whose
+   VLAN ID equals the rule's, so a kind-1 rule with VLAN ID 0 never matches
+   (in release 1.0 it matched priority-tagged frames). Kind 2 matches when
+   the source MAC equals the rule's. Kinds 0 and 2 do not read the rule's
+   VLAN ID, and a rule of either kind written with VLAN ID 0 matches as
+   stated. Kind 3 never matches. Mirror copies are added after pruning, so
+   a rule can deliver a looped-back frame to its source pool.
 9. **Primary pool.** It is the hit entry's pool for a unicast hit whose bit is
    set in the final vector, and otherwise the lowest pool in the final vector
    (zero for an empty vector).
@@ -511,11 +522,17 @@ straight from it.
      - Unicast hit, its pool and its VLAN bypass flag.
    * - ``lkp_tagged``, ``lkp_vid[11:0]``
      - out
-     - Tagged flag and VLAN ID of the descriptor.
+     - The frame is tagged for classification (step 5 of `Classification`_),
+       and the VLAN ID of the descriptor. In release 1.1 ``lkp_tagged`` is
+       low for a priority-tagged frame, whose ``lkp_vid`` is 0. In release
+       1.0 it was the descriptor's tagged flag.
    * - ``lkp_vlan_pools[63:0]``
      - out
-     - VLAN mask before the promiscuous and untagged flags: the matched VLAN
-       entry's vector, zero without a match or for an untagged frame.
+     - Vector of the lowest valid VLAN ID entry that matches the descriptor's
+       VLAN ID when its tagged flag is set, and zero otherwise. A
+       priority-tagged frame can match an entry that holds VLAN ID 0, so the
+       vector can be nonzero while ``lkp_tagged`` is low. The top uses it only
+       while ``lkp_tagged`` is high.
    * - ``lkp_loopback``, ``lkp_src_pool[5:0]``
      - out
      - Loopback flag and source pool.

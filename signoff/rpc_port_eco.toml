@@ -63,15 +63,24 @@ output_ns = [0.0, 6.0]
 start = "build/rpc_port/6_final.odb"
 keep = ["placement", "clock_tree", "pins", "outline"]
 
-# The plan: three AND4 cells and one AO31 cell on fill sites, each opening
-# a run of fill that is filled again with at most four cells, and the twelve
-# VLAN ID nets, the flag's net and the four new nets routed again.
+# The plan: three AND4 cells and one AO31 cell on fill sites, and the
+# twelve VLAN ID nets, the flag's net and the four new nets routed again.
+# The fill that the new cells displace is mended around them and is not
+# counted among the cells.
 [[goal]]
 figure = "cells_added"
-max = 20
+max = 4
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]

@@ -23,6 +23,14 @@ figure = "cells_moved"
 max = 0
 
 [[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
 figure = "nets_rerouted"
 max = 0
 
