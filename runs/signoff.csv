@@ -13,6 +13,20 @@ rpc_port,setup_slack_ns,0.004572
 rpc_port,synth_cells,16140
 rpc_port,timed_endpoints,16354
 rpc_port,wire_length_um,217856
+rpc_port_eco,bench_latency_max_cycles,8
+rpc_port_eco,bench_sustained_interval_cycles,3
+rpc_port_eco,cell_area_um2,3005.74
+rpc_port_eco,core_area_um2,10945.5
+rpc_port_eco,die_area_um2,11430.7
+rpc_port_eco,excepted_endpoints,0
+rpc_port_eco,exceptions,2
+rpc_port_eco,hold_slack_ns,0.006544
+rpc_port_eco,period_ns,0.943
+rpc_port_eco,power_mw,38.3039
+rpc_port_eco,setup_slack_ns,0.004569
+rpc_port_eco,synth_cells,16188
+rpc_port_eco,timed_endpoints,16354
+rpc_port_eco,wire_length_um,217965
 rpc_top,bench_latency_max_cycles,8
 rpc_top,bench_sustained_interval_cycles,3
 rpc_top,cell_area_um2,6106.29

@@ -110,14 +110,17 @@ set flag_pin_name [[$flag_pin getInst] getName]/[[$flag_pin getMTerm] getName]
 puts "eco: the tagged flag enters lkp_tagged's logic at $flag_pin_name on net [$flag_net getName]"
 
 # paths through the change before it
-# Each register of the change to every endpoint, and every path into
-# lkp_tagged, at SS (setup) and FF (hold).
+# Each register of the change to every endpoint and to lkp_tagged, and
+# every path into lkp_tagged, at SS (setup) and FF (hold).
 proc eco_path_slacks {label flops boundary_flop file} {
   set channel [open $file w]
   puts $channel [format "%-32s %-20s %10s %10s" from to "SS setup" "FF hold"]
   set rows {}
   foreach flop $flops {
     lappend rows [list [$flop getName]/CLK {}]
+  }
+  foreach flop $flops {
+    lappend rows [list [$flop getName]/CLK [$boundary_flop getName]/D]
   }
   lappend rows [list {} [$boundary_flop getName]/D]
   foreach row $rows {
@@ -161,6 +164,8 @@ global_route -start_incremental
 # add the VLAN ID zero detect and the cleared flag
 # Three AND4 cells take the twelve QN outputs, and an AO31 cell ORs their
 # AND with the flag's QN.
+# Each cell is named u_ and the name of the net that it drives, because
+# a netlist cell may not share its name with a net.
 set eco_cells {
   eco_vid_zero_low  AND4x1_ASAP7_75t_R
   eco_vid_zero_mid  AND4x1_ASAP7_75t_R
@@ -174,22 +179,22 @@ foreach {name master_name} $eco_cells {
   if {$master eq "NULL"} {
     error "eco: no master $master_name"
   }
-  if {[[block] findInst $name] ne "NULL" || [[block] findNet $name] ne "NULL"} {
-    error "eco: $name is already in the database"
+  if {[[block] findInst u_$name] ne "NULL" || [[block] findNet $name] ne "NULL"} {
+    error "eco: u_$name or $name is already in the database"
   }
-  set inst [odb::dbInst_create [block] $master $name]
+  set inst [odb::dbInst_create [block] $master u_$name]
   set net [odb::dbNet_create [block] $name]
   $net setSigType SIGNAL
   [$inst findITerm Y] connect $net
-  dict set new_cells $name $inst
+  dict set new_cells u_$name $inst
 }
-foreach {name first} {eco_vid_zero_low 0 eco_vid_zero_mid 4 eco_vid_zero_high 8} {
+foreach {name first} {u_eco_vid_zero_low 0 u_eco_vid_zero_mid 4 u_eco_vid_zero_high 8} {
   set inst [dict get $new_cells $name]
   foreach pin {A B C D} offset {0 1 2 3} {
     [$inst findITerm $pin] connect [flop_output [lindex $vid_flops [expr {$first + $offset}]]]
   }
 }
-set or_cell [dict get $new_cells eco_not_vlan_tagged]
+set or_cell [dict get $new_cells u_eco_not_vlan_tagged]
 foreach pin {A1 A2 A3} name {eco_vid_zero_low eco_vid_zero_mid eco_vid_zero_high} {
   [$or_cell findITerm $pin] connect [[block] findNet $name]
 }
@@ -336,11 +341,19 @@ foreach name [dict keys $new_cells] {
   set width [$master getWidth]
   set height [$master getHeight]
   lassign [dict get $targets $name] target_x target_y
+  set near_boxes {}
+  foreach box $wire_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if {$bx2 > $target_x - $reach - $width && $bx1 < $target_x + $reach + $width
+        && $by2 > $target_y - $reach - $height && $by1 < $target_y + $reach + $height} {
+      lappend near_boxes $box
+    }
+  }
   set best {}
   foreach run [fill_runs $target_x $target_y $reach] {
     lassign $run row_y orient x1 x2 cells
     for {set x $x1} {$x + $width <= $x2} {incr x $site_width} {
-      set wires [overlapping_boxes $wire_boxes [expr {$x - $access_margin}] [expr {$row_y - $access_margin}] \
+      set wires [overlapping_boxes $near_boxes [expr {$x - $access_margin}] [expr {$row_y - $access_margin}] \
         [expr {$x + $width + $access_margin}] [expr {$row_y + $height + $access_margin}]]
       set distance [expr {abs($x + $width / 2 - $target_x) + abs($row_y - $target_y)}]
       set cost [expr {$distance + $wires * $access_cost}]
@@ -423,13 +436,13 @@ foreach corner $::flow_corners {
 # sign-off margins (setup and hold at 0) they need none, and the stage stops
 # if one misses, because a repair would change other cells and nets.
 eco_path_slacks "release 1.1" $change_flops $boundary_flop $reports/eco_paths_after.txt
-report_checks -through [get_pins eco_not_vlan_tagged/Y] -path_delay max -scenes ss -format full_clock \
+report_checks -through [get_pins u_eco_not_vlan_tagged/Y] -path_delay max -scenes ss -format full_clock \
   > $reports/eco_boundary_setup_after.rpt
-report_checks -through [get_pins eco_not_vlan_tagged/Y] -path_delay min -scenes ff -format full_clock \
+report_checks -through [get_pins u_eco_not_vlan_tagged/Y] -path_delay min -scenes ff -format full_clock \
   > $reports/eco_boundary_hold_after.rpt
 set worst {}
 foreach {corner min_max} {ss max ff min} {
-  set paths [find_timing_paths -through [get_pins eco_not_vlan_tagged/Y] -path_delay $min_max \
+  set paths [find_timing_paths -through [get_pins u_eco_not_vlan_tagged/Y] -path_delay $min_max \
     -scenes $corner -group_path_count 1]
   if {[llength $paths] == 0} {
     error "eco: no timed path through eco_not_vlan_tagged at $corner"
