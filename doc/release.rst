@@ -1,14 +1,19 @@
-Release 1.0
-===========
+Releases
+========
 
-This page gives the figures of each level and revision against the
-specification (*Specification of the receive pool classifier*), the items
-that stand open in ``signoff/pending`` with their reasons, and the known
-limits of the figures. Each figure names the run that made it; the runs are
-recorded in ``runs/``.
+This page gives, for each release, the figures of each level and revision
+against the specification (*Specification of the receive pool classifier*),
+the items that stand open in ``signoff/pending`` with their reasons, and the
+known limits of the figures. Each figure names the run that made it; the
+runs are recorded in ``runs/``.
+
+@@RELEASE_1_1@@
+
+Release 1.0
+-----------
 
 Status
-------
+~~~~~~
 
 Release 1.0 is declared. ``make -j2 signoff`` from a clean checkout of
 commit ``ac7c959``, with an empty build folder (run r28), rebuilt the
@@ -20,7 +25,7 @@ dates of their headers alone. The figures below name the run that first
 read them; r28 read the same.
 
 Levels and revisions
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -36,14 +41,21 @@ Levels and revisions
    * - ``rpc_top`` (revision A)
      - r27, rebuilt equal in r28
      - SIGNOFF PASS, 30 checks (r27, with ``--record``); 31 checks (r28)
-     - SIGNOFF PASS, 31 checks (r27, with ``--record``); 32 checks (r28)
+     - SIGNOFF PASS, 31 checks (r27, with ``--record``); 31 checks (r28)
    * - ``rpc_top_b`` (revision B)
      - r27, rebuilt equal in r28
      - SIGNOFF PASS, 31 checks (r27, with ``--record``); 32 checks (r28)
      - SIGNOFF PASS, 32 checks (r27; r28)
 
+An earlier version of this table gave revision A's release run of r28 as 32
+checks. r28's record gives 31, which agrees with the rule that the release
+runs of this project show: a release run counts the same checks as a plain
+run without ``--record`` (the release 1.1 partition's plain run with
+``--record`` passed 30 checks with ``record`` not applicable, and its
+release run 31; revision B's plain and release runs of r28 both passed 32).
+
 Figures against the specification
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +137,7 @@ Figures against the specification
      - clean, 0 markers
 
 Open items
-----------
+~~~~~~~~~~
 
 The item below stands in ``signoff/pending`` with its figure.
 
@@ -137,7 +149,7 @@ The item below stands in ``signoff/pending`` with its figure.
 Nothing else is open for the release.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * Both SRAMs, ``fakeram_256x64`` and ``fakeregfile_64x64``, have a typical
   timing view only, which every corner reads, so every path that starts

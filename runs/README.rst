@@ -388,3 +388,23 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 6,167
      - the same build; r27's layout again; SIGNOFF PASS (32 checks), release run PASS (32)
+   * - `r29 <r29_priority_tag_case.rst>`_
+     - rpc_top (bench)
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - release 1.1's ``priority_tag`` case fails on release 1.0's RTL (first mismatch recorded) and passes on the patched RTL
+   * - `r30 <r30_eco_priority_tag.rst>`_
+     - rpc_port_eco
+     - sign-off
+     - +4.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,006
+     - release 1.1 ECO on release 1.0's database: 4 cells, 17 nets routed again; SIGNOFF PASS (30 checks, ``--record``), release run PASS (31)

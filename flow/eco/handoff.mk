@@ -37,7 +37,10 @@ $(TOP_ECO_BUILD)/6_final.spef: $(TOP_ECO_BUILD)/6_final.odb ;
 $(TOP_B_ECO_BUILD)/6_final.spef: $(TOP_B_ECO_BUILD)/6_final.odb ;
 $(eval $(call top_handoff,rpc_top,$(TOP_ECO_BUILD)))
 $(eval $(call top_handoff,rpc_top_b,$(TOP_B_ECO_BUILD)))
-$(TOP_ECO_BUILD)/% $(TOP_B_ECO_BUILD)/%: TOP_FINAL_VIEWS := $(PORT_ECO_VIEW_DIR)
+# The views sessions of the release 1.1 tops take the ECO'd partition's views.
+# The variable is private, so that release 1.0's stages, which are their
+# prerequisites, keep release 1.0's views.
+$(TOP_ECO_BUILD)/% $(TOP_B_ECO_BUILD)/%: private TOP_FINAL_VIEWS := $(PORT_ECO_VIEW_DIR)
 
 HANDOFF_ECO_FILES := $(HANDOFF_FILES)
 HANDOFF_ECO_VIEWS := $(HANDOFF_VIEWS)
