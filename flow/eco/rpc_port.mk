@@ -78,7 +78,7 @@ $(PORT_ECO_BUILD)/6_final.png: $(PORT_ECO_BUILD)/6_final.odb flow/lib/layout_ima
 	$(PYTHON_EXE) flow/lib/layout_image.py $(PORT_ECO_BUILD)/6_final.def $@ $(PORT_IMAGE_LEFS)
 
 $(PORT_ECO_BUILD)/eco_region.png: $(PORT_ECO_BUILD)/6_final.odb flow/eco/region_image.py
-	$(PYTHON_EXE) flow/eco/region_image.py $(PORT_ECO_BUILD)/6_final.def $@ 'eco_*' $(PORT_IMAGE_LEFS)
+	$(PYTHON_EXE) flow/eco/region_image.py $(PORT_ECO_BUILD)/6_final.def $@ 'u_eco_*' $(PORT_IMAGE_LEFS)
 
 # sign-off of the ECO'd partition
 signoff-rpc_port_eco: eco-rpc_port
