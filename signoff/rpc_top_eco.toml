@@ -9,9 +9,11 @@ gds = "build/rpc_top_eco/6_final.gds"
 
 # Release 1.1 changes the partition alone. Revision A's final database of
 # release 1.0 is timed on the ECO'd partition's views and streamed again with
-# its GDS, and nothing of the top moves.
+# its GDS, and nothing of the top moves. The start is release 1.0's final DEF,
+# because the release 1.1 database is release 1.0's written again, byte for
+# byte, and sign-off does not take the final layout itself as its start.
 [frozen]
-start = "build/rpc_top/6_final.odb"
+start = "build/rpc_top/6_final.def"
 keep = ["netlist", "placement", "clock_tree", "pins", "outline"]
 
 [[goal]]

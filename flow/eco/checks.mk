@@ -44,9 +44,12 @@ check-clocks-eco:
 	CLOCK_CORNER=slow $(call PORT_ECO_FLAT,ss) FLAT_TOP_NETLIST=$(TOP_B_ECO_BUILD)/6_final.v FLAT_TOP_SPEF=$(TOP_B_ECO_BUILD)/6_final.spef \
 	  $(STA) scripts/clock_report.tcl
 
-# floorplan and scan targets of the ECO'd partition's final database
+# floorplan and scan targets of the ECO'd partition's final database and of
+# both tops' release 1.1 databases, which are release 1.0's
 check-floorplan-eco:
 	python3 scripts/check_floorplan.py rpc_port --database $(PORT_ECO_BUILD)/6_final.odb
+	python3 scripts/check_floorplan.py rpc_top --database $(TOP_ECO_BUILD)/6_final.odb
+	python3 scripts/check_floorplan.py rpc_top --database $(TOP_B_ECO_BUILD)/6_final.odb
 
 # revision B's pins against revision A, and its partitions against the
 # ECO'd partition's GDS

@@ -140,7 +140,9 @@ make ci
 ```
 
 It runs the reference model's tests, `signoff run --only
-lock,design,bench,mutants` on both levels, the partition's flow through global
+lock,design,bench,coverage,mutants` on both levels and on the partition's
+release 1.1 configuration (after `make eco-sources` and the patched model's
+tests), the partition's flow through global
 placement (which fails on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), its legalization and the
 floorplan and scan check, the top through its floorplan with the same check,
@@ -176,6 +178,20 @@ and the project's checks, the hand-off); from a clean checkout it took
 4 h 38 min in r28. `make release` runs `signoff run --release` on each
 level and revision.
 
+Release 1.1 is built on release 1.0's final databases:
+
+```
+make eco-sources                               # patches in eco/ applied to a copy in build/eco/src
+make eco-rpc_port signoff-rpc_port_eco         # partition ECO, its views and GDS, sign-off
+make eco-rpc_top eco-rpc_top_b                 # both tops on the ECO'd partition, streamed again
+make signoff-rpc_top_eco signoff-rpc_top_b_eco # their sign-off
+make checks-eco handoff-eco                    # the project's checks and the release 1.1 hand-off
+```
+
+`make signoff-eco` runs these in order, and `make signoff` runs it after
+release 1.0. `make release-eco` runs the release runs of the three release
+1.1 configurations. No release 1.1 stage writes a folder of release 1.0.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -183,8 +199,9 @@ level and revision.
 | `rtl/` | SystemVerilog of both levels, one module a file; `rtl/models/` holds the SRAM models |
 | `tb/` | the top testbench and the clock gate model for simulation |
 | `model/`, `tests/` | the Python reference model, its tests and the directed cases for the bench |
-| `flow/` | Yosys synthesis, the OpenROAD library and each level's stages, the SDC in `flow/constraints/` |
-| `designs/`, `signoff/` | the sign-off design files, configurations and locked limits |
+| `flow/` | Yosys synthesis, the OpenROAD library and each level's stages, the SDC in `flow/constraints/`; `flow/eco/` holds release 1.1's rules |
+| `designs/`, `signoff/` | the sign-off design files, configurations and locked limits; `*_eco` are release 1.1's |
+| `eco/` | release 1.1's RTL, model and testbench changes, as patches to the released files |
 | `scripts/` | the project's own checks |
 | `doc/` | the interface specification, the plan, the design review and integration notes |
 | `runs/` | the table of runs, their records and layout pictures |
