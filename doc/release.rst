@@ -7,7 +7,269 @@ the items that stand open in ``signoff/pending`` with their reasons, and the
 known limits of the figures. Each figure names the run that made it; the
 runs are recorded in ``runs/``.
 
-@@RELEASE_1_1@@
+Release 1.1
+-----------
+
+Release 1.1 corrects the classification of priority-tagged frames. In
+IEEE 802.1Q, VLAN ID 0 is the null VLAN ID: a tag that holds it carries a
+priority only, and the frame belongs to no VLAN. Release 1.0 classified such
+a frame as a tagged frame of VLAN 0, so a VLAN ID entry holding VLAN ID 0
+gave its mask and a kind-1 mirror rule with VLAN ID 0 matched it. Release
+1.1 classifies it as an untagged frame (*Interface of the receive pool
+classifier*, Classification, steps 5 and 8): its mask is ``UNTAGGED_ACCEPT``
+and no kind-1 rule matches it. Mirror rules of kinds 0 and 2 are unchanged.
+
+The change is an ECO on release 1.0's signed-off layouts. Release 1.0's RTL,
+testbench and scripts stay as they are, so ``make signoff`` still rebuilds
+and signs off release 1.0 in its own build folders. The RTL, model and test
+changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy
+(``build/eco/src``), and the ECO's stages write only ``build/rpc_port_eco``,
+``build/rpc_top_eco`` and ``build/rpc_top_b_eco``. ``make signoff-eco``
+runs them on release 1.0's final databases, and ``make signoff`` runs them
+after release 1.0.
+
+Levels that change
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - What changes
+     - Why
+   * - ``rpc_port``
+     - ``lkp_tagged`` takes the tagged flag only where the VLAN ID is not 0:
+       three AND4 cells and one AO31 cell on fill sites, 17 nets routed again,
+       no other cell or wire moved. Its abstract is release 1.0's byte for
+       byte; its Liberty, netlist, SPEF and GDS are new.
+     - The rule belongs where the flag leaves the partition, and the E3
+       registers of the flag and the VLAN ID leave the new logic about 580 ps
+       of slack at SS, off the VLAN compare and the pool vector read.
+   * - ``rpc_top``, ``rpc_top_b``
+     - Nothing of their netlists, placement or wiring. Each is timed on the
+       ECO'd partition's views and streamed again with its GDS.
+     - The policy unit already takes the VLAN mask and kind-1 matches from
+       ``lkp_tagged``. A top that is not streamed again would still hold the
+       release 1.0 partition.
+
+Latency (8 cycles) and issue rate (one descriptor every 3 cycles) are those
+of release 1.0 (bench figures of the patched design, r30).
+
+Sign-off
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Layout
+     - ``signoff run --record``
+     - ``signoff run --release``
+   * - ``rpc_port_eco``
+     - r30: ECO of release 1.0's partition
+     - SIGNOFF PASS, 30 checks (``record`` not applicable)
+     - SIGNOFF PASS, 31 checks
+   * - ``rpc_top_eco`` (revision A)
+     - r30: release 1.0's database on the ECO'd views, GDS streamed again
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+   * - ``rpc_top_b_eco`` (revision B)
+     - r30: the same for revision B
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+
+Each configuration includes the locked limits of its level, has its own
+design file (``designs/*_eco.json``, on the patched sources) and a
+``[frozen]`` table that starts from release 1.0's final database (the tops'
+from its DEF). Its figures (r30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``rpc_port_eco``
+     - ``rpc_top_eco``
+     - ``rpc_top_b_eco``
+   * - kept by ``[frozen]``
+     - placement, clock tree, pins, outline
+     - netlist, placement, clock tree, pins, outline
+     - netlist, placement, clock tree, pins, outline
+   * - cells added, removed, resized, moved
+     - 4, 0, 0, 0 (goal: at most 4, 0, 0, 0)
+     - 0, 0, 0, 0 (goal: 0)
+     - 0, 0, 0, 0 (goal: 0)
+   * - nets routed again
+     - 17 (goal: at most 17)
+     - 0 (goal: 0)
+     - 0 (goal: 0)
+
+
+Figures against the specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - ``rpc_port`` 1.1
+     - ``rpc_top`` 1.1
+     - ``rpc_top_b`` 1.1
+   * - Setup at SS, TT, FF
+     - no negative slack
+     - +4.6 ps at SS
+     - +24.7, +186.3, +240.6 ps
+     - +25.2, +180.6, +241.1 ps
+   * - Hold at SS, TT, FF
+     - no negative slack
+     - +6.5 ps at FF
+     - +16.6, +20.2, +7.6 ps
+     - +10.3, +16.9, +7.6 ps
+   * - Flat timing, setup at SS, hold at FF
+     - no negative slack
+     -
+     - +24.9 ps, +3.4 ps
+     - +24.9 ps, +3.3 ps
+   * - Static IR drop
+     - 1.5%
+     - 0.79%
+     - 1.43% (10.0 mV)
+     - 1.43% (10.0 mV)
+   * - Power at the bench's workload, TT
+     -
+     - 38.3 mW
+     - 201.0 mW
+     - 201.0 mW
+   * - Port registers from the mean, worst corner
+     - at most 47.15 ps
+     -
+     - 31.3 ps
+     - 41.8 ps
+   * - Cell area
+     -
+     - 3,005.7 um2
+     - 6,106.2 um2
+     - 6,167.4 um2
+   * - Wire length
+     -
+     - 217,965 um
+     - 631,750 um
+     - 692,023 um
+   * - DRC, LVS, routing
+     - clean
+     - clean
+     - clean, 0 markers
+     - clean, 0 markers
+
+The project's checks on the release 1.1 layouts (``make checks-eco``, r30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Revision A
+     - Revision B
+   * - flat timing, SS (one stitched SPEF)
+     - setup +24.9 ps, hold +16.6 ps
+     - setup +24.9 ps, hold +10.3 ps
+   * - flat timing, FF
+     - setup +209.9 ps, hold +3.4 ps
+     - setup +206.6 ps, hold +3.3 ps
+   * - clock report
+     - PASS: ``clk`` 334.7 ps, ``axi_clk`` 332.9 ps, port registers within 31.3 ps
+     - PASS: ``clk`` 332.0 ps, ``axi_clk`` 340.0 ps, port registers within 32.5 ps
+   * - partitions' clock from their pins
+     - 177.4 to 177.6 ps
+     - 177.5 to 177.6 ps
+   * - scan shift
+     - PASS (and the ECO'd partition's)
+     - PASS
+   * - four-state simulation of the patched RTL
+     - XCHECK PASS
+     - the same RTL
+   * - SLVT share
+     - 8.6% (the ECO'd partition 13.6%)
+     - 8.6%
+   * - pins and partitions against revision A
+     -
+     - PASS (2,095 pins, none moved), PASS (four partitions equal to the
+       ECO'd partition's GDS)
+   * - floorplan check
+     - FAIL on the west strip row alone (57 on the final database); the
+       ECO'd partition's passes
+     - FAIL on the west strip row alone (68 on the final database)
+
+
+
+Metal-only view and spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's base layers hold no spare cells, so this ECO adds cells and
+changes the base layers. A metal-only version of the same change would have
+needed three four-input AND gates (or NAND4 gates with an inverted OR) and
+one AND-OR gate of the AO31 kind, all within about 15 um of the middle of the
+change: the twelve VLAN ID registers, the flag register and the gate that
+takes the flag lie in a box of 10.4 by 18.1 um at the partition's east edge,
+and the placed cells sit 2.6 to 12.5 um from the centroid of their pins. The
+paths through them keep over 580 ps of setup slack at SS, so distance, not
+timing, bounds where a spare may sit.
+
+For the next tape-out of each level, this plan is proposed (not built in
+this release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Kinds in each cluster
+     - Clusters and spread
+   * - ``rpc_port``
+     - 3 AND4x1, 1 OR4x1, 1 AO31x2, 1 AO22x1, 1 OAI21x1, 1 NAND2x1,
+       1 NOR2x1, 2 INVx2, 1 BUFx2, 1 SDFHx1 (14 cells, all RVT)
+     - 12, one at each point of a 25 um grid over the core that does not
+       fall on an SRAM, so that any register is within about 18 um of one
+   * - ``rpc_top``
+     - the same kinds
+     - 20, on a 30 um grid over the top's own rows, outside the partitions
+       and SRAMs, so that any register is within about 21 um of one
+   * - ``rpc_top_b``
+     - the same kinds
+     - the grid of revision A, each cluster moved with its row
+
+Each cluster's inputs are tied, the cells are placed after global placement
+and kept out of repair, and the flop is left free of a don't-touch, because
+a fixed flop stops the clock tree builder. A cluster takes 1.62 um2, so the
+12 partition clusters add 168 cells and 19.4 um2 (0.65% of the partition's
+cell area of 3,005.2 um2), and the top's 20 add 32.4 um2 (0.53% of its
+6,106.3 um2).
+
+Open items and limits
+~~~~~~~~~~~~~~~~~~~~~
+
+* The floorplan check's west strip row stands in ``signoff/pending`` as in
+  release 1.0, with the same figures on both revisions' release 1.1
+  databases (57 and 68), which are release 1.0's.
+* r30 rebuilt release 1.0 (``make -j2 signoff`` on a fresh clone of
+  ``0346e85``). Its partition and revision B equal release 1.0 (their
+  netlists, DEF, LEF, Liberty and view SDC have the checksums of
+  ``doc/handoff_manifest.tsv``), but revision A's final netlist and DEF do
+  not. Revision A's global route equals r27's (setup -17.5 ps at SS, hold
+  +9.2 ps at FF, the same wires split), while its routed database read
+  -12.1 ps at SS before the ECO stage where r27's read -9.0 ps, at the same
+  14 threads. The top's ECO stage, run again on the same routed database,
+  wrote the same database byte for byte, so the difference starts in the
+  detailed route. Its cause is not found. Release 1.1's revision A is timed
+  and streamed from r30's revision A (setup +24.7 ps at SS, against release
+  1.0's +25.2 ps; wire 631,750 um against 631,793 um), and revision A of
+  release 1.0 was not signed off again in r30.
+* ``make signoff`` from a clean checkout with release 1.1's stages has not
+  been run yet: r30 ran release 1.1's stages in a working copy on r30's
+  rebuild of release 1.0.
+
+The hand-off of release 1.1 is ``make handoff-eco``, into
+``build/handoff_1.1``, and its manifest is ``doc/handoff_manifest_1.1.tsv``,
+whose first line names the commit that it was built from. Release 1.0's
+manifest (``doc/handoff_manifest.tsv``) stays as it was.
 
 Release 1.0
 -----------

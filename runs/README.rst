@@ -408,3 +408,23 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 3,006
      - release 1.1 ECO on release 1.0's database: 4 cells, 17 nets routed again; SIGNOFF PASS (30 checks, ``--record``), release run PASS (31)
+   * - `r30 <r30_eco_priority_tag.rst>`_
+     - rpc_top_eco
+     - sign-off
+     - +24.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,106
+     - r30's release 1.0 database of revision A on the ECO'd partition's views, GDS streamed again; SIGNOFF PASS (31 checks, ``--record``), release run PASS (32)
+   * - `r30 <r30_eco_priority_tag.rst>`_
+     - rpc_top_b_eco
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,167
+     - the same for revision B; SIGNOFF PASS (31 checks, ``--record``), release run PASS (32)

@@ -126,10 +126,113 @@ partition's Liberty views change only in the cell area (5,985.412 to
 5,985.951 um2) and by at most 0.075 ps in a few arcs.
 
 ``signoff run signoff/rpc_port_eco.toml --record`` gave SIGNOFF PASS with
-30 checks (``frozen`` and the three goals among them) and wrote the
-``rpc_port_eco`` rows of ``runs/signoff.csv``. The planted fault that drops
-the VLAN ID test fails the bench, as it must. A second run of the ECO stage
-wrote the same database, DEF, netlist, Liberty and LEF byte for byte, and a
-GDS whose records differ only in the library and structure headers.
+30 checks (``frozen`` and the goals on cells and nets among them) and wrote
+the ``rpc_port_eco`` rows of ``runs/signoff.csv``. The planted fault that
+drops the VLAN ID test fails the bench, as it must. A second run of the ECO
+stage, which added the per-register rows above to its reports, wrote the
+same database, DEF, netlist, Liberty and LEF byte for byte, and a GDS whose
+records differ only in the library and structure headers. On that GDS the
+release run and a second plain run both gave SIGNOFF PASS with 31 checks.
 
 .. image:: images/rpc_port_eco_region_r30.png
+
+Both revisions of the top
+-------------------------
+
+``make eco-rpc_top eco-rpc_top_b`` runs ``flow/rpc_top/eco_partition.tcl``
+on each revision's release 1.0 database with the ECO'd partition's views,
+writes its database, DEF and netlist again (the DEF and netlist equal
+release 1.0's byte for byte), extracts and times it, and streams its GDS
+with the ECO'd partition's GDS. The rule first checks that the ECO'd
+abstract equals the one that the top was laid out on.
+
+The first configurations started ``[frozen]`` from each revision's release
+1.0 database, and sign-off stopped on it (``frozen.start is the final
+layout itself``), since the release 1.1 database is that database written
+again. They now start from release 1.0's final DEF, and ``frozen`` passes
+with every figure at 0. The first runs also failed ``levels``: the
+partition's sign-off run had judged the GDS of the ECO stage's first run,
+and the second run streamed a GDS with new header dates. The partition's
+sign-off ran again on the current GDS (SIGNOFF PASS, 31 checks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Revision A, release 1.0 (r27)
+     - Revision A, release 1.1
+     - Revision B, release 1.0 (r27)
+     - Revision B, release 1.1
+   * - setup at SS, TT, FF
+     - +25.2, +186.0, +240.0 ps
+     - +24.7, +186.3, +240.6 ps
+     - +25.2, +180.6, +241.1 ps
+     - +25.2, +180.6, +241.1 ps
+   * - hold at SS, TT, FF
+     - +17.3, +20.7, +7.6 ps
+     - +16.6, +20.2, +7.6 ps
+     - +10.3, +16.9, +7.6 ps
+     - +10.3, +16.9, +7.6 ps
+   * - power, IR drop
+     - 201.0 mW, 1.43%
+     - 201.0 mW, 1.43%
+     - 201.0 mW, 1.43%
+     - 201.0 mW, 1.43%
+   * - port registers from the mean, worst corner
+     - 28.6 ps
+     - 31.3 ps
+     - 41.8 ps
+     - 41.8 ps
+   * - cell area, wire length
+     - 6,106.3 um2, 631,793 um
+     - 6,106.2 um2, 631,750 um
+     - 6,167.4 um2, 692,023 um
+     - 6,167.4 um2, 692,023 um
+   * - ``signoff run``
+     - SIGNOFF PASS, 30 checks (``--record``)
+     - SIGNOFF PASS, 31 checks (``--record``)
+     - SIGNOFF PASS, 31 checks (``--record``)
+     - SIGNOFF PASS, 31 checks (``--record``)
+   * - ``signoff run --release``
+     - SIGNOFF PASS, 31 checks
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+     - SIGNOFF PASS, 32 checks
+
+Revision B's figures are release 1.0's to the last digit. Revision A's are
+not, because r30's rebuild of revision A is not release 1.0's: its global
+route equals r27's (setup -17.5 ps at SS, hold +9.2 ps at FF, 102 and 42
+wires split), but its routed database read -12.1 ps at SS before the ECO
+stage, where r27's read -9.0 ps, at the same 14 threads, and its final
+netlist and DEF do not have the checksums of ``doc/handoff_manifest.tsv``.
+The top's ECO stage, run again on r30's routed database of revision A,
+wrote its database byte for byte, so the difference starts in the detailed
+route. The cause is not found, and r30's revision A of release 1.0 was not
+signed off. Revision A of release 1.1 is timed and streamed from it. The
+partition's and revision B's rebuilds have every checksum of the manifest
+that was compared (netlist, DEF, LEF, Liberty, view SDC).
+
+The project's checks (``make checks-eco``, then the floorplan checks of
+both tops, which ``checks-eco`` has since gained) passed on both revisions
+but for the floorplan check's west strip row:
+
+.. code-block:: text
+
+   flat: slow setup WNS 24.9 ps TNS 0.0 ps met        (A)
+   flat: slow hold WNS 16.6 ps TNS 0.0 ps met         (A)
+   flat: fast hold WNS 3.4 ps TNS 0.0 ps met          (A)
+   flat: fast hold WNS 3.3 ps TNS 0.0 ps met          (B)
+   clocks: clk top port registers: 1443, furthest 31.3 ps from the mean (limit 47.1) met   (A)
+   compare_pins: PASS, every pin is where revision A puts it
+   match_partitions: PASS, every rpc_port equals the partition GDS and stands where revision A places it
+   check_floorplan: rpc_top: west strip buffers: FAIL (57)   (A; B 68)
+   XCHECK PASS
+   slvt: PASS
+
+``make handoff-eco`` wrote the release 1.1 hand-off into
+``build/handoff_1.1`` and its manifest, ``doc/handoff_manifest_1.1.tsv``.
+Of its 35 views, the partition's abstract, revision A's abstract and both
+mode SDCs, and revision B's abstract, DEF, netlist and both mode SDCs have
+release 1.0's checksums.
+
+.. image:: images/rpc_top_eco_r30.png

@@ -14,9 +14,59 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 ![rpc_top_b routed (r27)](runs/images/rpc_top_b_r27.png)
 
-## Targets and results
+## Release 1.1
 
-This is release 1.0 (see [doc/release.rst](doc/release.rst)). Its figures
+Release 1.1 classifies a priority-tagged frame (VLAN ID 0, the null VLAN ID
+of IEEE 802.1Q) as an untagged frame, where release 1.0 took it as a tagged
+frame of VLAN 0. It is an ECO on release 1.0's signed-off layouts, described
+in [doc/release.rst](doc/release.rst) and recorded in r29 (the directed case)
+and r30 (the ECO and its sign-off). Its figures come from r30, which ran on a
+rebuild of release 1.0 from a fresh clone of commit `0346e85`, with the
+release 1.1 stages of commits `050fb70` to `ca5dc99`.
+
+- `rpc_port` changes: `lkp_tagged` is cleared where the VLAN ID is 0, by
+  three AND4 cells and one AO31 cell placed on fill sites beside the E3
+  registers and 17 nets routed again, with every other cell and wire of
+  release 1.0 in place. Its abstract is release 1.0's byte for byte.
+- `rpc_top` and `rpc_top_b` do not change: each revision's release 1.0
+  database is timed on the ECO'd partition's views and streamed again with
+  the ECO'd partition's GDS.
+
+![rpc_port release 1.1, the region of the ECO (r30)](runs/images/rpc_port_eco_region_r30.png)
+
+| Target | Specification | `rpc_port` 1.1 | `rpc_top` 1.1 | `rpc_top_b` 1.1 |
+|---|---|---|---|---|
+| Sign-off (`signoff/*_eco.toml`) | SIGNOFF PASS | PASS, 30 checks with `--record`; release run PASS, 31 | PASS, 31 checks with `--record`; release run PASS, 32 | PASS, 31 checks with `--record`; release run PASS, 32 |
+| Cells added, removed, moved; nets routed again (`[frozen]`) | the ECO's plan | 4, 0, 0; 17 | 0, 0, 0; 0 | 0, 0, 0; 0 |
+| Setup at SS, hold at FF | no negative slack | +4.6 ps, +6.5 ps | +24.7 ps, +7.6 ps | +25.2 ps, +7.6 ps |
+| Flat timing, setup at SS, hold at FF | no negative slack | | +24.9 ps, +3.4 ps | +24.9 ps, +3.3 ps |
+| Power, IR drop | 1.5% | 38.3 mW, 0.79% | 201.0 mW, 1.43% | 201.0 mW, 1.43% |
+| Latency, issue rate | 12 cycles, 3 cycles | 8, 3.0 | the same RTL | the same RTL |
+| Paths through the new cells, SS setup and FF hold | no negative slack | +583.8 ps, +66.1 ps | | |
+
+Release 1.0 is still built and signed off by `make signoff`, in its own
+build folders, from the released RTL, testbench and scripts, which release
+1.1 leaves as they are.
+
+Closed for release 1.1: the corrected rule in the interface specification
+and the integration notes, the patched model and its tests, the directed
+`priority_tag` case (failing on release 1.0's RTL, r29), the scripted ECO,
+the sign-off and release runs of all three release 1.1 configurations, the
+project's checks on the release 1.1 layouts and the release 1.1 hand-off
+([doc/handoff_manifest_1.1.tsv](doc/handoff_manifest_1.1.tsv), built from
+commit `ca5dc99`). Open:
+
+- the floorplan check's west strip row, as in release 1.0 (57 and 68 on the
+  final databases, in `signoff/pending`);
+- r30's rebuild of revision A of release 1.0 differs from release 1.0's from
+  the detailed route on (the partition and revision B equal it); its cause
+  is not found, and release 1.1's revision A is built on r30's;
+- `make signoff` from a clean checkout with release 1.1's stages has not
+  been run yet.
+
+## Release 1.0: targets and results
+
+Release 1.0 is described in [doc/release.rst](doc/release.rst). Its figures
 come from run r28, `make -j2 signoff` from a clean checkout of commit
 `ac7c959` with an empty build folder, which rebuilt every level from its RTL
 and signed each one off (its exit status is 1, from the floorplan check's west
