@@ -256,9 +256,11 @@ Open items and limits
   not. Revision A's global route equals r27's (setup -17.5 ps at SS, hold
   +9.2 ps at FF, the same wires split), while its routed database read
   -12.1 ps at SS before the ECO stage where r27's read -9.0 ps, at the same
-  14 threads. The top's ECO stage, run again on the same routed database,
-  wrote the same database byte for byte, so the difference starts in the
-  detailed route. Its cause is not found. Release 1.1's revision A is timed
+  14 threads. Run again on r30's own global-route database, the detailed
+  route wrote the same database byte for byte, and so did the top's ECO
+  stage on the same routed database, so both repeat on this machine, and
+  the difference lies upstream of the detailed route, where the global
+  route's figures still equal r27's. Its cause is not found. Release 1.1's revision A is timed
   and streamed from r30's revision A (setup +24.7 ps at SS, against release
   1.0's +25.2 ps; wire 631,750 um against 631,793 um), and revision A of
   release 1.0 was not signed off again in r30.

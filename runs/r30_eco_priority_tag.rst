@@ -206,9 +206,11 @@ wires split), but its routed database read -12.1 ps at SS before the ECO
 stage, where r27's read -9.0 ps, at the same 14 threads, and its final
 netlist and DEF do not have the checksums of ``doc/handoff_manifest.tsv``.
 The top's ECO stage, run again on r30's routed database of revision A,
-wrote its database byte for byte, so the difference starts in the detailed
-route. The cause is not found, and r30's revision A of release 1.0 was not
-signed off. Revision A of release 1.1 is timed and streamed from it. The
+wrote its database byte for byte, and the detailed route, run again on r30's
+global-route database at 14 threads, wrote its routed database byte for
+byte too. Both stages repeat, so the difference lies upstream of the
+detailed route, although the global route's figures equal r27's. The cause
+is not found, and r30's revision A of release 1.0 was not signed off. Revision A of release 1.1 is timed and streamed from it. The
 partition's and revision B's rebuilds have every checksum of the manifest
 that was compared (netlist, DEF, LEF, Liberty, view SDC).
 

@@ -58,9 +58,11 @@ commit `ca5dc99`). Open:
 
 - the floorplan check's west strip row, as in release 1.0 (57 and 68 on the
   final databases, in `signoff/pending`);
-- r30's rebuild of revision A of release 1.0 differs from release 1.0's from
-  the detailed route on (the partition and revision B equal it); its cause
-  is not found, and release 1.1's revision A is built on r30's;
+- r30's rebuild of revision A of release 1.0 differs from release 1.0's
+  (the partition and revision B equal it): its routed database reads -12.1
+  ps before the ECO stage against r27's -9.0 ps, while its detailed route and
+  ECO stage repeat byte for byte when run again, so the cause lies upstream
+  and is not found; release 1.1's revision A is built on r30's;
 - `make signoff` from a clean checkout with release 1.1's stages has not
   been run yet.
 
