@@ -45,8 +45,8 @@ ci: ci-model ci-function ci-flow ci-eco
 	@echo "ci: every step passed"
 
 ci-model:
-	@echo "ci: reference model tests"
-	python3 -m pytest -q tests
+	@echo "ci: reference model tests and the build comparison's tests"
+	python3 -m pytest -q tests scripts/tests
 
 ci-function:
 	@echo "ci: bench, coverage and mutants of both levels"
