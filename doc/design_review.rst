@@ -197,7 +197,10 @@ tests are those of the reference model.
        ``build/rpc_top_b_eco``). The released RTL, bench and scripts are not
        changed.
      - ``make signoff`` from a clean checkout, with release 1.0's stages
-       equal to release 1.0's
+       equal to release 1.0's (r31: release 1.0's stages ran first and
+       unchanged, and no release 1.1 stage wrote their folders; the partition
+       and revision B equal release 1.0's manifest, revision A does not, as
+       in r30's rebuild, for a cause not found)
    * - E4
      - medium
      - Hold repair at the flow's margin (12 ps) on the ECO'd partition, whose
@@ -219,7 +222,7 @@ tests are those of the reference model.
        record apart from the header dates, SPEF apart from its date line, and
        SDC apart from line order.
      - ``make signoff`` from a clean checkout, compared with release 1.0's
-       build in that way
+       build in that way (r31, by ``scripts/compare_build.py``)
    * - E6
      - medium
      - Sign-off draws its own mutants from the whole RTL, and the draw may

@@ -78,6 +78,11 @@ Sign-off
      - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 32 checks
 
+In r31, ``make signoff`` from a clean checkout ran the three
+configurations without ``--record``: SIGNOFF PASS with 31, 32 and 32 checks
+(the one more is ``record``, which compares the run with
+``runs/signoff.csv``), on layouts equal to r30's.
+
 Each configuration includes the locked limits of its level, has its own
 design file (``designs/*_eco.json``, on the patched sources) and a
 ``[frozen]`` table that starts from release 1.0's final database (the tops'
@@ -249,28 +254,33 @@ Open items and limits
 * The floorplan check's west strip row stands in ``signoff/pending`` as in
   release 1.0, with the same figures on both revisions' release 1.1
   databases (57 and 68), which are release 1.0's.
-* r30 rebuilt release 1.0 (``make -j2 signoff`` on a fresh clone of
-  ``0346e85``). Its partition and revision B equal release 1.0 (their
-  netlists, DEF, LEF, Liberty and view SDC have the checksums of
-  ``doc/handoff_manifest.tsv``), but revision A's final netlist and DEF do
-  not. Revision A's global route equals r27's (setup -17.5 ps at SS, hold
-  +9.2 ps at FF, the same wires split), while its routed database read
-  -12.1 ps at SS before the ECO stage where r27's read -9.0 ps, at the same
-  14 threads. Run again on r30's own global-route database, the detailed
-  route wrote the same database byte for byte, and so did the top's ECO
-  stage on the same routed database, so both repeat on this machine, and
-  the difference lies upstream of the detailed route, where the global
-  route's figures still equal r27's. Its cause is not found. Release 1.1's revision A is timed
-  and streamed from r30's revision A (setup +24.7 ps at SS, against release
-  1.0's +25.2 ps; wire 631,750 um against 631,793 um), and revision A of
-  release 1.0 was not signed off again in r30.
-* ``make signoff`` from a clean checkout with release 1.1's stages has not
-  been run yet: r30 ran release 1.1's stages in a working copy on r30's
-  rebuild of release 1.0.
+* Revision A of release 1.0 does not rebuild as release 1.0's on this
+  machine. r30 (``make -j2 signoff`` on a fresh clone of ``0346e85``) and
+  r31 (``make -j3 signoff`` on a fresh clone of ``40214ec``) built it
+  identically at every stage, from synthesis to the final database, and its
+  detailed route, run again at seven threads in place of fourteen, wrote
+  the same database byte for byte; the partition and revision B of both
+  builds equal release 1.0 (netlist, DEF, LEF, Liberty and view SDC have
+  the checksums of ``doc/handoff_manifest.tsv``). Revision A's abstract and
+  mode SDCs have release 1.0's checksums, but its netlist, DEF and Liberty
+  do not: its global route's figures equal r27's (setup -17.5 ps at SS,
+  hold +9.2 ps at FF, the same wires split), its routed database reads
+  -12.1 ps at SS before the ECO stage where r27's read -9.0 ps, and r31's
+  sign-off of it passes (31 checks) with setup +25.0 ps against release
+  1.0's +25.2 ps, hold +7.6 ps, 6,106.2 um2 and 631,750 um of wire against
+  6,106.3 um2 and 631,793 um. Release 1.0's intermediate databases are not
+  kept, so the first stage that differs is not known, and the cause is not
+  found. Release 1.1's revision A is timed and streamed from this rebuild.
+* r31 ran ``make signoff`` from a clean checkout with release 1.1's stages:
+  every level and revision of both releases ended in SIGNOFF PASS, and every
+  release 1.1 file and figure equals r30's (GDS record by record apart from
+  its dates, SPEF apart from its date line, the partition's view SDC in
+  another order of four lines).
 
 The hand-off of release 1.1 is ``make handoff-eco``, into
 ``build/handoff_1.1``, and its manifest is ``doc/handoff_manifest_1.1.tsv``,
-whose first line names the commit that it was built from. Release 1.0's
+whose first line names the commit that it was built from (``40214ec``,
+r31's clean build). Release 1.0's
 manifest (``doc/handoff_manifest.tsv``) stays as it was.
 
 Release 1.0

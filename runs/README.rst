@@ -428,3 +428,63 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 6,167
      - the same for revision B; SIGNOFF PASS (31 checks, ``--record``), release run PASS (32)
+   * - `r31 <r31_clean_build_1_1.rst>`_
+     - rpc_port
+     - sign-off
+     - +4.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,005
+     - ``make -j3 signoff`` from a clean checkout of ``40214ec``; release 1.0's partition again, every stage equal to r30's rebuild and its views to release 1.0's manifest; SIGNOFF PASS (29 checks)
+   * - `r31 <r31_clean_build_1_1.rst>`_
+     - rpc_top
+     - sign-off
+     - +25.0
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,106
+     - the same build; revision A equal to r30's rebuild stage by stage but not to release 1.0's (netlist, DEF, Liberty differ; detailed route thread-count independent); SIGNOFF PASS (31 checks)
+   * - `r31 <r31_clean_build_1_1.rst>`_
+     - rpc_top_b
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,167
+     - the same build; release 1.0's revision B again (manifest checksums equal); SIGNOFF PASS (32 checks)
+   * - `r31 <r31_clean_build_1_1.rst>`_
+     - rpc_port_eco
+     - sign-off
+     - +4.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,006
+     - the same build's release 1.1 stages; every file equal to r30's; SIGNOFF PASS (31 checks)
+   * - `r31 <r31_clean_build_1_1.rst>`_
+     - rpc_top_eco
+     - sign-off
+     - +24.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,106
+     - equal to r30's; SIGNOFF PASS (32 checks)
+   * - `r31 <r31_clean_build_1_1.rst>`_
+     - rpc_top_b_eco
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,167
+     - equal to r30's; SIGNOFF PASS (32 checks); floorplan check now reads all three release 1.1 databases (57 and 68 west strip buffers)

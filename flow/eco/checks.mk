@@ -46,9 +46,15 @@ check-clocks-eco:
 
 # floorplan and scan targets of the ECO'd partition's final database and of
 # both tops' release 1.1 databases, which are release 1.0's
-check-floorplan-eco:
+# One target a database, so that 'make -k' runs the later ones when an
+# earlier one fails (the tops' west strip row fails on both).
+.PHONY: check-floorplan-eco-rpc_port check-floorplan-eco-rpc_top check-floorplan-eco-rpc_top_b
+check-floorplan-eco: check-floorplan-eco-rpc_port check-floorplan-eco-rpc_top check-floorplan-eco-rpc_top_b
+check-floorplan-eco-rpc_port:
 	python3 scripts/check_floorplan.py rpc_port --database $(PORT_ECO_BUILD)/6_final.odb
+check-floorplan-eco-rpc_top:
 	python3 scripts/check_floorplan.py rpc_top --database $(TOP_ECO_BUILD)/6_final.odb
+check-floorplan-eco-rpc_top_b:
 	python3 scripts/check_floorplan.py rpc_top --database $(TOP_B_ECO_BUILD)/6_final.odb
 
 # revision B's pins against revision A, and its partitions against the

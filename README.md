@@ -22,7 +22,10 @@ frame of VLAN 0. It is an ECO on release 1.0's signed-off layouts, described
 in [doc/release.rst](doc/release.rst) and recorded in r29 (the directed case)
 and r30 (the ECO and its sign-off). Its figures come from r30, which ran on a
 rebuild of release 1.0 from a fresh clone of commit `0346e85`, with the
-release 1.1 stages of commits `050fb70` to `ca5dc99`.
+release 1.1 stages of commits `050fb70` to `ca5dc99`. r31, `make -j3
+signoff` from a clean checkout of commit `40214ec`, rebuilt release 1.0 and
+then release 1.1, and every release 1.1 file and figure came out equal to
+r30's.
 
 - `rpc_port` changes: `lkp_tagged` is cleared where the VLAN ID is 0, by
   three AND4 cells and one AO31 cell placed on fill sites beside the E3
@@ -36,7 +39,7 @@ release 1.1 stages of commits `050fb70` to `ca5dc99`.
 
 | Target | Specification | `rpc_port` 1.1 | `rpc_top` 1.1 | `rpc_top_b` 1.1 |
 |---|---|---|---|---|
-| Sign-off (`signoff/*_eco.toml`) | SIGNOFF PASS | PASS, 30 checks with `--record`; release run PASS, 31 | PASS, 31 checks with `--record`; release run PASS, 32 | PASS, 31 checks with `--record`; release run PASS, 32 |
+| Sign-off (`signoff/*_eco.toml`) | SIGNOFF PASS | PASS, 30 checks with `--record`; release run PASS, 31; PASS, 31 in r31 | PASS, 31 checks with `--record`; release run PASS, 32; PASS, 32 in r31 | PASS, 31 checks with `--record`; release run PASS, 32; PASS, 32 in r31 |
 | Cells added, removed, moved; nets routed again (`[frozen]`) | the ECO's plan | 4, 0, 0; 17 | 0, 0, 0; 0 | 0, 0, 0; 0 |
 | Setup at SS, hold at FF | no negative slack | +4.6 ps, +6.5 ps | +24.7 ps, +7.6 ps | +25.2 ps, +7.6 ps |
 | Flat timing, setup at SS, hold at FF | no negative slack | | +24.9 ps, +3.4 ps | +24.9 ps, +3.3 ps |
@@ -52,19 +55,24 @@ Closed for release 1.1: the corrected rule in the interface specification
 and the integration notes, the patched model and its tests, the directed
 `priority_tag` case (failing on release 1.0's RTL, r29), the scripted ECO,
 the sign-off and release runs of all three release 1.1 configurations, the
-project's checks on the release 1.1 layouts and the release 1.1 hand-off
-([doc/handoff_manifest_1.1.tsv](doc/handoff_manifest_1.1.tsv), built from
-commit `ca5dc99`). Open:
+project's checks on the release 1.1 layouts, the release 1.1 hand-off
+([doc/handoff_manifest_1.1.tsv](doc/handoff_manifest_1.1.tsv), from r31's
+clean build of commit `40214ec`), and `make signoff` from a clean checkout
+(r31: every level and revision of both releases SIGNOFF PASS; release 1.1
+equal to r30 file for file; release 1.0's partition and revision B equal to
+release 1.0's manifest). Open:
 
 - the floorplan check's west strip row, as in release 1.0 (57 and 68 on the
   final databases, in `signoff/pending`);
-- r30's rebuild of revision A of release 1.0 differs from release 1.0's
-  (the partition and revision B equal it): its routed database reads -12.1
-  ps before the ECO stage against r27's -9.0 ps, while its detailed route and
-  ECO stage repeat byte for byte when run again, so the cause lies upstream
-  and is not found; release 1.1's revision A is built on r30's;
-- `make signoff` from a clean checkout with release 1.1's stages has not
-  been run yet.
+- revision A of release 1.0 does not rebuild as release 1.0's on this
+  machine: r30's and r31's rebuilds, from two clean clones, are equal to
+  each other at every stage, and the detailed route repeats at seven threads
+  as at fourteen, but their netlist, DEF and Liberty views differ from
+  release 1.0's manifest (setup +25.0 ps against +25.2 ps, 6,106.2 against
+  6,106.3 um2, 631,750 against 631,793 um; hold +7.6 ps in both; SIGNOFF
+  PASS). Release 1.0's intermediate databases are not kept, so the first
+  stage that differs is not known and the cause is not found. Release 1.1's
+  revision A is built on this rebuild.
 
 ## Release 1.0: targets and results
 
@@ -191,7 +199,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the reference model's tests, `signoff run --only
+It runs the reference model's tests and the build comparison's tests, `signoff run --only
 lock,design,bench,coverage,mutants` on both levels and on the partition's
 release 1.1 configuration (after `make eco-sources` and the patched model's
 tests), the partition's flow through global
@@ -228,7 +236,12 @@ both levels and both revisions and the hand-off from a clean checkout, in
 three steps (the layouts and the partition's sign-off, the tops' sign-off
 and the project's checks, the hand-off); from a clean checkout it took
 4 h 38 min in r28. `make release` runs `signoff run --release` on each
-level and revision.
+level and revision. With release 1.1's steps after them, `make -j3 signoff`
+took 4 h 09 min from a clean checkout in r31. `scripts/compare_build.py`
+compares a rebuild with an earlier build folder or with a hand-off manifest
+by r28's rule (bytes; GDS record by record apart from its dates; SPEF apart
+from its date line; SDC in any line order); its tests are in
+`scripts/tests` and run in `make ci`.
 
 Release 1.1 is built on release 1.0's final databases:
 
