@@ -266,7 +266,7 @@ Open items and limits
   do not: its global route's figures equal r27's (setup -17.5 ps at SS,
   hold +9.2 ps at FF, the same wires split), its routed database reads
   -12.1 ps at SS before the ECO stage where r27's read -9.0 ps, and r31's
-  sign-off of it passes (31 checks) with setup +25.0 ps against release
+  sign-off of it passes (31 checks, and its release run 31) with setup +25.0 ps against release
   1.0's +25.2 ps, hold +7.6 ps, 6,106.2 um2 and 631,750 um of wire against
   6,106.3 um2 and 631,793 um. Release 1.0's intermediate databases are not
   kept, so the first stage that differs is not known, and the cause is not

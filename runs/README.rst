@@ -447,7 +447,7 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 0
      - 6,106
-     - the same build; revision A equal to r30's rebuild stage by stage but not to release 1.0's (netlist, DEF, Liberty differ; detailed route thread-count independent); SIGNOFF PASS (31 checks)
+     - the same build; revision A equal to r30's rebuild stage by stage but not to release 1.0's (netlist, DEF, Liberty differ; detailed route thread-count independent); SIGNOFF PASS (31 checks), release run PASS (31)
    * - `r31 <r31_clean_build_1_1.rst>`_
      - rpc_top_b
      - sign-off

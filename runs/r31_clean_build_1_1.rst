@@ -83,6 +83,13 @@ Sign-off of release 1.0 in this build:
      - SIGNOFF PASS, 32 checks
      - equal to the table's (+25.2 ps, +7.6 ps, 201.0 mW, 1.43%, 6,167.4 um2, 692,023 um)
 
+After the build, ``make release-rpc_top`` on the same build folder ran
+``signoff run --release`` on revision A's rebuild: SIGNOFF PASS, 31 checks,
+as release 1.0's revision A in r28 (``record`` passes; ``rebuilt`` does not
+apply, since the configuration lists no rebuilt view). The partition's and
+revision B's release runs were not run again on this build; their layouts
+are release 1.0's.
+
 The project's checks of release 1.0 in this build:
 
 .. list-table::
@@ -181,5 +188,5 @@ of release 1.0 and release 1.1 with SIGNOFF PASS, and release 1.1's
 layouts and figures repeat r30's exactly. Release 1.0's partition and
 revision B repeat release 1.0 exactly. Release 1.0's revision A does not:
 rebuilt on this machine it is a different layout of the same netlist of
-synthesis, which signs off with figures within 0.2 ps of release 1.0's
+synthesis, which signs off (release run too) with figures within 0.2 ps of release 1.0's
 slack, and release 1.1's revision A is built on it (r30).

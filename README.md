@@ -70,7 +70,7 @@ release 1.0's manifest). Open:
   as at fourteen, but their netlist, DEF and Liberty views differ from
   release 1.0's manifest (setup +25.0 ps against +25.2 ps, 6,106.2 against
   6,106.3 um2, 631,750 against 631,793 um; hold +7.6 ps in both; SIGNOFF
-  PASS). Release 1.0's intermediate databases are not kept, so the first
+  PASS, and its release run passes with 31 checks). Release 1.0's intermediate databases are not kept, so the first
   stage that differs is not known and the cause is not found. Release 1.1's
   revision A is built on this rebuild.
 
