@@ -12,7 +12,9 @@ PYTHON_EXE ?= python3
 export TMPDIR := /tmp
 
 # Every OpenROAD stage runs on seven threads, so that both levels can run
-# side by side on the machine and each run repeats exactly.
+# side by side on the machine and each run repeats exactly. Keep BUILD as
+# it is: a tie in revision A's placement followed the length of the results
+# folder's path (r32, mended in flow/rpc_top/mirror_ties.tcl).
 export FLOW_THREADS := 7
 
 FLOW_LIB := flow/lib/platform.tcl flow/lib/session.tcl flow/lib/checks.tcl flow/lib/report.tcl
@@ -41,8 +43,14 @@ CI_OUT = $(BUILD)/ci
 SIGNOFF := signoff run -j $(NPROC)
 
 .PHONY: ci ci-model ci-function ci-flow ci-eco
-ci: ci-model ci-function ci-flow ci-eco
+ci: tool-versions ci-model ci-function ci-flow ci-eco
 	@echo "ci: every step passed"
+
+# the tools and host of this build, beside its results
+.PHONY: tool-versions
+tool-versions:
+	@mkdir -p $(BUILD)
+	scripts/tool_versions.sh $(BUILD)/tool_versions.txt
 
 ci-model:
 	@echo "ci: reference model tests and the build comparison's tests"
@@ -86,7 +94,8 @@ include flow/eco/handoff.mk
 # own checks and the hand-off views; this takes hours and runs outside CI
 # It runs in three steps, each a make of its own, so that 'make -j2 signoff'
 # lays out both revisions side by side and never signs off a top before the
-# partition whose sign-off its 'levels' check reads:
+# partition whose sign-off its 'levels' check reads (the tool versions are
+# written first, to build/tool_versions.txt):
 #  1. the partition's layout and sign-off, and both revisions' layouts
 #     (revision B starts from revision A's placed pins and chain order);
 #  2. both tops' sign-off and the project's own checks;
@@ -99,6 +108,7 @@ include flow/eco/handoff.mk
 .PHONY: signoff signoff-checks signoff-eco
 signoff:
 	status=0; \
+	$(MAKE) tool-versions || status=1; \
 	$(MAKE) -k signoff-rpc_port final-rpc_top final-rpc_top_b || status=1; \
 	$(MAKE) -k signoff-rpc_top signoff-rpc_top_b signoff-checks || status=1; \
 	$(MAKE) handoff || status=1; \

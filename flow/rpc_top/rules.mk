@@ -63,7 +63,7 @@ $(TOP_BUILD)/3_1_global_chains.txt: $(TOP_BUILD)/3_1_global.odb ;
 
 # port buffers, repair and legalization
 $(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/3_1_global.odb FORCE
-	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/place.tcl flow/rpc_top/fanout.tcl $(FLOW_LIB),)
+	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/place.tcl flow/rpc_top/fanout.tcl flow/rpc_top/mirror_ties.tcl $(FLOW_LIB),)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
 	@echo "placement: rpc_top"

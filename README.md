@@ -192,6 +192,12 @@ The project needs these tools on the machine: the `signoff` command (the
 project's sign-off), OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout with its Python module, Python 3.11 with pytest, and
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+`make tool-versions` writes the version and a checksum of each of them, with
+the host's C library, kernel and processor, to `build/tool_versions.txt`
+(`make ci` and `make signoff` write it first). r31 and r32 ran with
+OpenROAD 26Q2, OpenSTA 3.1.0, Yosys 0.69+post, KLayout 0.30.8, Icarus
+Verilog 13.0, Verilator 5.046 and signoff 1.6d, on glibc 2.41 (Debian 13)
+and a 15-core AMD EPYC host; the earlier runs did not record theirs.
 
 The test command, which CI runs through `.ci/run`, is:
 
@@ -210,7 +216,14 @@ and `signoff run --early` on both levels.
 
 The flow runs by stage, and a stage is redone only when the content of its
 inputs changes. Every OpenROAD stage runs on seven threads, so that both levels
-can run side by side, and repeats exactly at that count.
+can run side by side, and repeats exactly at that count. One exception was
+found and is mended: the mirroring step of revision A's placement resolved a
+tie between two scan-enable buffers by an order that follows the process's
+memory layout (a results path of another length mirrored the pair the other
+way, and this machine's rebuilds took the other pair from release 1.0's), so
+the stage now sets that pair as release 1.0 has it
+(`flow/rpc_top/mirror_ties.tcl`, r32). Keep `BUILD` as the Makefile sets it
+all the same, since a tie that no run has shown could act alike.
 
 ```
 make place-rpc_port                            # synthesis, floorplan, scan, placement
