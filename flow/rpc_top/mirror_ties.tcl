@@ -1,27 +1,34 @@
-# Mirroring ties of the top's placement
+# Mirroring ties of the top's placement, a step of the placement stage
 #
 # optimize_mirroring flips cells about their vertical axis where that
-# shortens their nets. On revision A, scan_en_branch_1_12 drives
-# scan_en_branch_0_30 alone, the two stand at the same x in adjacent rows,
-# and their other nets gain the same either way, so the pair comes out
-# N and S or FN and FS by the order in which the step visits them. That
-# order follows the process's memory layout: with the same database and
-# scripts, a results path of another length (not other characters) gave
-# the other pair (r32), and release 1.0 was built with FN and FS, which
-# this machine's rebuilds did not take. Every later stage of revision A
-# follows the pair; with FN and FS it rebuilds release 1.0's final netlist
-# and DEF byte for byte (r32).
+# shortens their nets. Where two cells that face each other gain the same
+# either way, the pair comes out one way or the other by the order in which
+# the step visits them, and that order follows the process's memory layout
+# (r32). On revision A, scan_en_branch_1_12 drives scan_en_branch_0_30
+# alone, one above the other: with the same database and scripts, a results
+# path of another length (not other characters) gave the pair N and S, and
+# so did this machine's rebuilds, where release 1.0 has FN and FS; every
+# later stage of revision A follows the pair, and with FN and FS it rebuilt
+# release 1.0's final netlist and DEF byte for byte. On revision B, the
+# pair _42697_ and _42698_ flipped in the same way when the placement
+# script only grew by a line that sourced this file.
 #
-# Each entry sets a cell of a tie to the orientation that release 1.0 has.
+# So the placement script is left as release 1.0 has it, and this step runs
+# in a session of its own after it: it reads the placed database, sets each
+# listed cell to the orientation that release 1.0 has, and writes the
+# database and DEF again (unchanged where the pair came out as listed).
 # An entry applies to the layout whose die has the given width (revision A
-# is 431.568 um wide). The stage stops if a listed cell is missing, stands
-# elsewhere, or has an orientation that is not its entry's or the mirror
-# of it, since the tie would then not be the one that was studied.
+# is 431.568 um wide, revision B 405.672 um). The step stops if a listed
+# cell is missing, stands elsewhere, or has an orientation that is neither
+# its entry's nor the mirror of it, since the tie would then not be the one
+# that was studied.
 
 # die width (um), cell, location of its lower left corner (um), orientation
 set mirror_ties {
   431.568 scan_en_branch_1_12 338.850 172.530 FN
   431.568 scan_en_branch_0_30 338.850 172.800 FS
+  405.672 _42697_ 402.138 129.330 FN
+  405.672 _42698_ 402.192 129.060 FS
 }
 
 # orientation that optimize_mirroring may give instead: the mirror about
@@ -68,4 +75,16 @@ proc set_mirror_ties {ties} {
     incr set
   }
   puts "mirror ties: $set cells mirrored to release 1.0's orientation, $kept already so"
+}
+
+# the step (a script that sets ::mirror_ties_procs_only first gets the
+# procedures alone)
+if {![info exists ::mirror_ties_procs_only]} {
+  set results $::env(FLOW_RESULTS)
+  puts "open: $results/3_place.odb"
+  read_db $results/3_place.odb
+  set_mirror_ties $mirror_ties
+  puts "save: $results/3_place.odb"
+  write_db $results/3_place.odb
+  write_def $results/3_place.def
 }

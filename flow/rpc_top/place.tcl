@@ -6,7 +6,6 @@ source flow/lib/report.tcl
 source flow/rpc_top/setup.tcl
 source flow/rpc_top/views.tcl
 source flow/rpc_top/fanout.tcl
-source flow/rpc_top/mirror_ties.tcl
 set results $::env(FLOW_RESULTS)
 
 # open the global placement with both corners
@@ -105,7 +104,6 @@ repair_timing -setup -verbose
 # the nearest row can be half a partition away.
 detailed_placement -max_displacement {80 45}
 optimize_mirroring
-set_mirror_ties $mirror_ties
 check_placement -verbose
 
 # check supplies of the new cells

@@ -61,13 +61,15 @@ $(TOP_BUILD)/3_1_global.odb: $(TOP_BUILD)/3_1_global.stamp
 # the chain order, written beside the database
 $(TOP_BUILD)/3_1_global_chains.txt: $(TOP_BUILD)/3_1_global.odb ;
 
-# port buffers, repair and legalization
+# port buffers, repair and legalization, then the mirroring ties set as
+# release 1.0 has them, in a session of their own (flow/rpc_top/mirror_ties.tcl)
 $(TOP_BUILD)/3_place.stamp: $(TOP_BUILD)/3_1_global.odb FORCE
 	$(call stamp,$@,$< $(TOP_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/place.tcl flow/rpc_top/fanout.tcl flow/rpc_top/mirror_ties.tcl $(FLOW_LIB),)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/3_place.stamp
 	@echo "placement: rpc_top"
 	$(TOP_ENV) $(OPENROAD) flow/rpc_top/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place.log
+	$(TOP_ENV) $(OPENROAD) flow/rpc_top/mirror_ties.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place_mirror_ties.log
 
 # layout picture of the placed top
 $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/lib/layout_image.py
