@@ -71,15 +71,15 @@ rpc_top_b_eco,timed_endpoints,28184
 rpc_top_b_eco,wire_length_um,692023
 rpc_top_eco,bench_latency_max_cycles,8
 rpc_top_eco,bench_sustained_interval_cycles,3
-rpc_top_eco,cell_area_um2,6106.21
+rpc_top_eco,cell_area_um2,6106.29
 rpc_top_eco,core_area_um2,77138.5
 rpc_top_eco,die_area_um2,77371.5
 rpc_top_eco,excepted_endpoints,0
 rpc_top_eco,exceptions,2
-rpc_top_eco,hold_slack_ns,0.007649
+rpc_top_eco,hold_slack_ns,0.007611
 rpc_top_eco,period_ns,0.943
-rpc_top_eco,power_mw,201.038
-rpc_top_eco,setup_slack_ns,0.024704
+rpc_top_eco,power_mw,201.032
+rpc_top_eco,setup_slack_ns,0.025179
 rpc_top_eco,synth_cells,37069
 rpc_top_eco,timed_endpoints,28184
-rpc_top_eco,wire_length_um,631750
+rpc_top_eco,wire_length_um,631793

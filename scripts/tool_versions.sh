@@ -31,7 +31,7 @@ tool() {
     status=1
     return
   fi
-  version=$("$@" 2>&1 | grep -v '^\s*$' | head -n 1)
+  version=$("$@" 2>&1 | grep -v '^\s*$' | head -n 1 | sed 's/[[:space:]]*$//')
   if [ -z "$version" ]; then
     echo "tool_versions: $name printed no version" >&2
     status=1
