@@ -8,7 +8,8 @@ plan was then fixed for each of them, and rows R1 to R9 give the result. The
 revised plan was checked again in the same way, which gave rows S1 to S5.
 The plan of the release 1.1 ECO (priority-tagged frames classified as
 untagged) was checked in the same way before it was carried out, which gave
-rows E1 to E6.
+rows E1 to E6. Row E7 is a fault that the clean rebuilds of release 1.1
+found in the flow itself.
 
 The last column names the bench run or the sign-off run that shows the fault
 closed. The bench runs are those of the top-level testbench, and the model
@@ -195,12 +196,15 @@ tests are those of the reference model.
      - Every ECO stage reads release 1.0's final databases and writes only
        its own folders (``build/rpc_port_eco``, ``build/rpc_top_eco``,
        ``build/rpc_top_b_eco``). The released RTL, bench and scripts are not
-       changed.
+       changed; the tops' placement stage gained one step after the released
+       placement script, which sets two mirroring ties as release 1.0 has
+       them (E7).
      - ``make signoff`` from a clean checkout, with release 1.0's stages
        equal to release 1.0's (r31: release 1.0's stages ran first and
        unchanged, and no release 1.1 stage wrote their folders; the partition
-       and revision B equal release 1.0's manifest, revision A does not, as
-       in r30's rebuild, for a cause not found)
+       and revision B equal release 1.0's manifest, revision A did not, for
+       the tie of E7; r32: revision A rebuilt with the tie set equals release
+       1.0's manifest)
    * - E4
      - medium
      - Hold repair at the flow's margin (12 ps) on the ECO'd partition, whose
@@ -222,7 +226,9 @@ tests are those of the reference model.
        record apart from the header dates, SPEF apart from its date line, and
        SDC apart from line order.
      - ``make signoff`` from a clean checkout, compared with release 1.0's
-       build in that way (r31, by ``scripts/compare_build.py``)
+       build in that way (r31, by ``scripts/compare_build.py``); r32's
+       rebuild with the tie of E7 set, whose hand-off views of all three
+       levels equal release 1.0's manifest in that way
    * - E6
      - medium
      - Sign-off draws its own mutants from the whole RTL, and the draw may
@@ -231,3 +237,22 @@ tests are those of the reference model.
        test from the result unit, and the bench must fail on it.
      - ``[[fault]]`` with ``tests/faults/eco_vid_test_dropped.patch`` in each
        release 1.1 configuration
+   * - E7
+     - medium
+     - The mirroring step of the tops' placement (``optimize_mirroring``)
+       resolves a tie between two cells that face each other by an order
+       that follows the process's memory layout. With release 1.0's scripts
+       and inputs, this machine's rebuilds of revision A took the other pair
+       of orientations from release 1.0's (two scan-enable buffers), and
+       every later stage of revision A followed it; a results path of
+       another length, or one more line in revision B's placement script,
+       flipped a pair in the same way.
+     - The placement stage sets the pairs that runs have shown to release
+       1.0's orientations in a session of its own after the placement
+       script (``flow/rpc_top/mirror_ties.tcl``), which stops on a cell that
+       is missing, moved or otherwise oriented. The placement script stays
+       release 1.0's byte for byte. Ties that no run has shown are not
+       covered.
+     - r32: revision A rebuilt from the set pair equals release 1.0's
+       netlist, DEF, LEF and Liberty checksums; revision B's placement
+       equals release 1.0's with the step

@@ -21,7 +21,9 @@ and no kind-1 rule matches it. Mirror rules of kinds 0 and 2 are unchanged.
 
 The change is an ECO on release 1.0's signed-off layouts. Release 1.0's RTL,
 testbench and scripts stay as they are, so ``make signoff`` still rebuilds
-and signs off release 1.0 in its own build folders. The RTL, model and test
+and signs off release 1.0 in its own build folders; the tops' placement
+stage has one step more, which sets the mirroring ties of r32 as release
+1.0 has them, so that revision A rebuilds as release 1.0's on this machine. The RTL, model and test
 changes are patches in ``eco/`` that ``make eco-sources`` applies to a copy
 (``build/eco/src``), and the ECO's stages write only ``build/rpc_port_eco``,
 ``build/rpc_top_eco`` and ``build/rpc_top_b_eco``. ``make signoff-eco``
@@ -70,7 +72,9 @@ Sign-off
      - SIGNOFF PASS, 30 checks (``record`` not applicable)
      - SIGNOFF PASS, 31 checks
    * - ``rpc_top_eco`` (revision A)
-     - r30: release 1.0's database on the ECO'd views, GDS streamed again
+     - r32: release 1.0's database on the ECO'd views, GDS streamed again
+       (r30's was built on a rebuild of revision A that was not release
+       1.0's)
      - SIGNOFF PASS, 31 checks
      - SIGNOFF PASS, 32 checks
    * - ``rpc_top_b_eco`` (revision B)
@@ -81,12 +85,13 @@ Sign-off
 In r31, ``make signoff`` from a clean checkout ran the three
 configurations without ``--record``: SIGNOFF PASS with 31, 32 and 32 checks
 (the one more is ``record``, which compares the run with
-``runs/signoff.csv``), on layouts equal to r30's.
+``runs/signoff.csv``), on layouts equal to r30's. ``rpc_top_eco``'s row of
+that table is r32's.
 
 Each configuration includes the locked limits of its level, has its own
 design file (``designs/*_eco.json``, on the patched sources) and a
 ``[frozen]`` table that starts from release 1.0's final database (the tops'
-from its DEF). Its figures (r30):
+from its DEF). Its figures (r30; revision A's r32, the same):
 
 .. list-table::
    :header-rows: 1
@@ -123,12 +128,12 @@ Figures against the specification
    * - Setup at SS, TT, FF
      - no negative slack
      - +4.6 ps at SS
-     - +24.7, +186.3, +240.6 ps
+     - +25.2, +186.0, +240.0 ps (r32)
      - +25.2, +180.6, +241.1 ps
    * - Hold at SS, TT, FF
      - no negative slack
      - +6.5 ps at FF
-     - +16.6, +20.2, +7.6 ps
+     - +17.3, +20.7, +7.6 ps (r32)
      - +10.3, +16.9, +7.6 ps
    * - Flat timing, setup at SS, hold at FF
      - no negative slack
@@ -148,17 +153,17 @@ Figures against the specification
    * - Port registers from the mean, worst corner
      - at most 47.15 ps
      -
-     - 31.3 ps
+     - 28.6 ps (r32)
      - 41.8 ps
    * - Cell area
      -
      - 3,005.7 um2
-     - 6,106.2 um2
+     - 6,106.3 um2 (r32)
      - 6,167.4 um2
    * - Wire length
      -
      - 217,965 um
-     - 631,750 um
+     - 631,793 um (r32)
      - 692,023 um
    * - DRC, LVS, routing
      - clean
@@ -166,7 +171,8 @@ Figures against the specification
      - clean, 0 markers
      - clean, 0 markers
 
-The project's checks on the release 1.1 layouts (``make checks-eco``, r30):
+The project's checks on the release 1.1 layouts (``make checks-eco``, r30;
+revision A's r32):
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +181,13 @@ The project's checks on the release 1.1 layouts (``make checks-eco``, r30):
      - Revision A
      - Revision B
    * - flat timing, SS (one stitched SPEF)
-     - setup +24.9 ps, hold +16.6 ps
+     - setup +24.9 ps, hold +17.3 ps
      - setup +24.9 ps, hold +10.3 ps
    * - flat timing, FF
-     - setup +209.9 ps, hold +3.4 ps
+     - setup +209.8 ps, hold +3.4 ps
      - setup +206.6 ps, hold +3.3 ps
    * - clock report
-     - PASS: ``clk`` 334.7 ps, ``axi_clk`` 332.9 ps, port registers within 31.3 ps
+     - PASS: ``clk`` 334.9 ps, ``axi_clk`` 332.8 ps, port registers within 28.6 ps
      - PASS: ``clk`` 332.0 ps, ``axi_clk`` 340.0 ps, port registers within 32.5 ps
    * - partitions' clock from their pins
      - 177.4 to 177.6 ps
@@ -254,23 +260,37 @@ Open items and limits
 * The floorplan check's west strip row stands in ``signoff/pending`` as in
   release 1.0, with the same figures on both revisions' release 1.1
   databases (57 and 68), which are release 1.0's.
-* Revision A of release 1.0 does not rebuild as release 1.0's on this
-  machine. r30 (``make -j2 signoff`` on a fresh clone of ``0346e85``) and
-  r31 (``make -j3 signoff`` on a fresh clone of ``40214ec``) built it
-  identically at every stage, from synthesis to the final database, and its
-  detailed route, run again at seven threads in place of fourteen, wrote
-  the same database byte for byte; the partition and revision B of both
-  builds equal release 1.0 (netlist, DEF, LEF, Liberty and view SDC have
-  the checksums of ``doc/handoff_manifest.tsv``). Revision A's abstract and
-  mode SDCs have release 1.0's checksums, but its netlist, DEF and Liberty
-  do not: its global route's figures equal r27's (setup -17.5 ps at SS,
-  hold +9.2 ps at FF, the same wires split), its routed database reads
-  -12.1 ps at SS before the ECO stage where r27's read -9.0 ps, and r31's
-  sign-off of it passes (31 checks, and its release run 31) with setup +25.0 ps against release
-  1.0's +25.2 ps, hold +7.6 ps, 6,106.2 um2 and 631,750 um of wire against
-  6,106.3 um2 and 631,793 um. Release 1.0's intermediate databases are not
-  kept, so the first stage that differs is not known, and the cause is not
-  found. Release 1.1's revision A is timed and streamed from this rebuild.
+* Revision A of release 1.0 did not rebuild as release 1.0's on this
+  machine: r30 (``make -j2 signoff`` on a fresh clone of ``0346e85``) and
+  r31 (``make -j3 signoff`` on a fresh clone of ``40214ec``) built it alike
+  at every stage, with a netlist, DEF and Liberty other than release
+  1.0's (setup +25.0 ps against +25.2 ps, 6,106.2 against 6,106.3 um2,
+  631,750 against 631,793 um), while the partition and revision B equalled
+  release 1.0's. r32 found the cause: the placement's mirroring step
+  (``optimize_mirroring``) leaves a pair of scan-enable buffers that face
+  each other to the order of its visit, which follows the process's memory
+  layout, and this machine's runs took the pair N and S where release 1.0
+  has FN and FS (a results path of another length flipped it as well).
+  With the pair as release 1.0 has it, revision A's later stages rebuilt
+  release 1.0's netlist, DEF, LEF, Liberty and mode SDCs byte for byte,
+  its GDS at the manifest's size, its picture equal to r27's, and its
+  sign-off (SIGNOFF PASS, 31 checks), release run and the project's checks
+  read release 1.0's figures. The placement stage now sets that pair, and
+  one of revision B that moved the same way, in a session of its own after
+  the placement script (``flow/rpc_top/mirror_ties.tcl``), which stays
+  release 1.0's byte for byte. Release 1.1's revision A was built again on
+  the rebuilt release 1.0 database in r32; its netlist and DEF are release
+  1.0's, and its figures are above.
+* ``make signoff`` from a clean checkout of a commit with the tie step has
+  not been run. r32 ran revision A's stages from placement on, its release
+  1.1 stage and its sign-off, release and check runs of both releases, in a
+  build folder that held r31's other stages (revision A's synthesis to
+  global placement, the partition and its ECO, and revision B of both
+  releases, whose placement stage wrote r31's database again with the
+  step).
+* Ties that no run has shown may act alike on another machine or after a
+  change to a script; the comparison of a rebuild with the hand-off
+  manifests (``scripts/compare_build.py``) is what finds one.
 * r31 ran ``make signoff`` from a clean checkout with release 1.1's stages:
   every level and revision of both releases ended in SIGNOFF PASS, and every
   release 1.1 file and figure equals r30's (GDS record by record apart from
@@ -279,9 +299,10 @@ Open items and limits
 
 The hand-off of release 1.1 is ``make handoff-eco``, into
 ``build/handoff_1.1``, and its manifest is ``doc/handoff_manifest_1.1.tsv``,
-whose first line names the commit that it was built from (``40214ec``,
-r31's clean build). Release 1.0's
-manifest (``doc/handoff_manifest.tsv``) stays as it was.
+whose first line names the commit that it was built from (r32's build; its
+partition and revision B views are r31's, and revision A's are new). Release
+1.0's manifest (``doc/handoff_manifest.tsv``) stays as it was, and r32's
+rebuild of release 1.0 equals it.
 
 Release 1.0
 -----------

@@ -488,3 +488,23 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 6,167
      - equal to r30's; SIGNOFF PASS (32 checks); floorplan check now reads all three release 1.1 databases (57 and 68 west strip buffers)
+   * - `r32 <r32_mirror_tie.rst>`_
+     - rpc_top
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,106
+     - cause of r30's and r31's revision A found: a mirroring tie of two scan-enable buffers in the placement, resolved by the process's memory layout; set as release 1.0 has it, revision A rebuilt equal to release 1.0's manifest; SIGNOFF PASS (31 checks), release run PASS (31)
+   * - `r32 <r32_mirror_tie.rst>`_
+     - rpc_top_eco
+     - sign-off
+     - +25.2
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 6,106
+     - release 1.1's revision A again, on the rebuilt release 1.0 database; SIGNOFF PASS (31 checks, ``--record``), release run PASS (32)

@@ -20,12 +20,18 @@ Release 1.1 classifies a priority-tagged frame (VLAN ID 0, the null VLAN ID
 of IEEE 802.1Q) as an untagged frame, where release 1.0 took it as a tagged
 frame of VLAN 0. It is an ECO on release 1.0's signed-off layouts, described
 in [doc/release.rst](doc/release.rst) and recorded in r29 (the directed case)
-and r30 (the ECO and its sign-off). Its figures come from r30, which ran on a
-rebuild of release 1.0 from a fresh clone of commit `0346e85`, with the
-release 1.1 stages of commits `050fb70` to `ca5dc99`. r31, `make -j3
-signoff` from a clean checkout of commit `40214ec`, rebuilt release 1.0 and
-then release 1.1, and every release 1.1 file and figure came out equal to
-r30's.
+and r30 (the ECO and its sign-off). Its partition and revision B figures
+come from r30, which ran on a rebuild of release 1.0 from a fresh clone of
+commit `0346e85`, with the release 1.1 stages of commits `050fb70` to
+`ca5dc99`; r31, `make -j3 signoff` from a clean checkout of commit
+`40214ec`, rebuilt release 1.0 and then release 1.1, and those files and
+figures came out equal to r30's. Revision A's come from r32: this machine's
+rebuilds of release 1.0's revision A (r30, r31) had taken a tie in the
+placement's mirroring step the other way from release 1.0, so release 1.1's
+revision A had been built on a layout that was not release 1.0's; r32 found
+the tie, set it in the flow (commits `e4deff6` and `d5cb17d`), rebuilt
+release 1.0's revision A with the flow of `d5cb17d` equal to its manifest
+and built release 1.1's revision A on it again.
 
 - `rpc_port` changes: `lkp_tagged` is cleared where the VLAN ID is 0, by
   three AND4 cells and one AO31 cell placed on fill sites beside the E3
@@ -39,40 +45,47 @@ r30's.
 
 | Target | Specification | `rpc_port` 1.1 | `rpc_top` 1.1 | `rpc_top_b` 1.1 |
 |---|---|---|---|---|
-| Sign-off (`signoff/*_eco.toml`) | SIGNOFF PASS | PASS, 30 checks with `--record`; release run PASS, 31; PASS, 31 in r31 | PASS, 31 checks with `--record`; release run PASS, 32; PASS, 32 in r31 | PASS, 31 checks with `--record`; release run PASS, 32; PASS, 32 in r31 |
+| Sign-off (`signoff/*_eco.toml`) | SIGNOFF PASS | PASS, 30 checks with `--record`; release run PASS, 31; PASS, 31 in r31 | PASS, 31 checks with `--record`; release run PASS, 32 (r32) | PASS, 31 checks with `--record`; release run PASS, 32; PASS, 32 in r31 |
 | Cells added, removed, moved; nets routed again (`[frozen]`) | the ECO's plan | 4, 0, 0; 17 | 0, 0, 0; 0 | 0, 0, 0; 0 |
-| Setup at SS, hold at FF | no negative slack | +4.6 ps, +6.5 ps | +24.7 ps, +7.6 ps | +25.2 ps, +7.6 ps |
-| Flat timing, setup at SS, hold at FF | no negative slack | | +24.9 ps, +3.4 ps | +24.9 ps, +3.3 ps |
+| Setup at SS, hold at FF | no negative slack | +4.6 ps, +6.5 ps | +25.2 ps, +7.6 ps (r32) | +25.2 ps, +7.6 ps |
+| Flat timing, setup at SS, hold at FF | no negative slack | | +24.9 ps, +3.4 ps (r32) | +24.9 ps, +3.3 ps |
 | Power, IR drop | 1.5% | 38.3 mW, 0.79% | 201.0 mW, 1.43% | 201.0 mW, 1.43% |
 | Latency, issue rate | 12 cycles, 3 cycles | 8, 3.0 | the same RTL | the same RTL |
 | Paths through the new cells, SS setup and FF hold | no negative slack | +583.8 ps, +66.1 ps | | |
 
 Release 1.0 is still built and signed off by `make signoff`, in its own
 build folders, from the released RTL, testbench and scripts, which release
-1.1 leaves as they are.
+1.1 leaves as they are; the tops' placement stage has one step more, which
+sets the mirroring ties that r32 found as release 1.0 has them
+(`flow/rpc_top/mirror_ties.tcl`).
 
 Closed for release 1.1: the corrected rule in the interface specification
 and the integration notes, the patched model and its tests, the directed
 `priority_tag` case (failing on release 1.0's RTL, r29), the scripted ECO,
 the sign-off and release runs of all three release 1.1 configurations, the
 project's checks on the release 1.1 layouts, the release 1.1 hand-off
-([doc/handoff_manifest_1.1.tsv](doc/handoff_manifest_1.1.tsv), from r31's
-clean build of commit `40214ec`), and `make signoff` from a clean checkout
-(r31: every level and revision of both releases SIGNOFF PASS; release 1.1
-equal to r30 file for file; release 1.0's partition and revision B equal to
-release 1.0's manifest). Open:
+([doc/handoff_manifest_1.1.tsv](doc/handoff_manifest_1.1.tsv), from r32's
+build), and the rebuild of release 1.0: r31's `make signoff` from a clean
+checkout signed off every level and revision of both releases and rebuilt
+the partition and revision B equal to release 1.0's manifest, and r32 found
+why revision A was not (a tie of two scan-enable buffers in the mirroring
+step, resolved by the process's memory layout) and, with the tie set,
+rebuilt revision A equal to release 1.0's manifest (netlist, DEF, LEF,
+Liberty at three corners and both mode SDCs; GDS of the same size), its
+picture equal to r27's byte for byte, its sign-off, release run and checks
+with release 1.0's figures. Open:
 
 - the floorplan check's west strip row, as in release 1.0 (57 and 68 on the
   final databases, in `signoff/pending`);
-- revision A of release 1.0 does not rebuild as release 1.0's on this
-  machine: r30's and r31's rebuilds, from two clean clones, are equal to
-  each other at every stage, and the detailed route repeats at seven threads
-  as at fourteen, but their netlist, DEF and Liberty views differ from
-  release 1.0's manifest (setup +25.0 ps against +25.2 ps, 6,106.2 against
-  6,106.3 um2, 631,750 against 631,793 um; hold +7.6 ps in both; SIGNOFF
-  PASS, and its release run passes with 31 checks). Release 1.0's intermediate databases are not kept, so the first
-  stage that differs is not known and the cause is not found. Release 1.1's
-  revision A is built on this rebuild.
+- `make signoff` from a clean checkout of a commit with the tie step has
+  not been run: r32 ran revision A's stages from placement on, revision A's
+  release 1.1 stage, and revision A's sign-off, release and check runs of
+  both releases, in a build folder that held r31's synthesis, floorplan and
+  global placement of revision A, r31's partition and its release 1.1 ECO,
+  and r31's revision B of both releases (whose placement stage, run again
+  with the step, wrote r31's database byte for byte);
+- ties that no run has shown may act alike on another machine; the
+  hand-off comparison (`scripts/compare_build.py`) is what would find one.
 
 ## Release 1.0: targets and results
 
@@ -84,8 +97,10 @@ strip row alone). r28's layouts equal those that earlier runs made and
 judged, stage for stage (the GDS files differ in their header dates alone):
 the partition's equals r18's (the frozen RTL laid out at 151.2 by 75.6 um),
 and both revisions of the top equal r27's. The figures below therefore name
-r18 and r27, where they were first read, and r28 read the same. Runs are
-recorded in [runs/](runs/README.rst).
+r18 and r27, where they were first read, and r28 read the same. On this
+machine revision A rebuilds equal to release 1.0's with the placement
+stage's tie step only (r32); r30 and r31, without it, built it with one
+mirroring tie the other way. Runs are recorded in [runs/](runs/README.rst).
 Every SRAM timing figure is an estimate, because both macros have a typical
 view only.
 
