@@ -255,4 +255,6 @@ tests are those of the reference model.
        covered.
      - r32: revision A rebuilt from the set pair equals release 1.0's
        netlist, DEF, LEF and Liberty checksums; revision B's placement
-       equals release 1.0's with the step
+       equals release 1.0's with the step. r33 (clean checkout): the step
+       set revision A's pair and revision B's, which came out the other
+       way there, and all 23 checksummed views of the three levels equal release 1.0's manifest

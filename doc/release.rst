@@ -282,12 +282,15 @@ Open items and limits
   the rebuilt release 1.0 database in r32; its netlist and DEF are release
   1.0's, and its figures are above.
 * ``make signoff`` from a clean checkout of a commit with the tie step has
-  not been run. r32 ran revision A's stages from placement on, its release
-  1.1 stage and its sign-off, release and check runs of both releases, in a
-  build folder that held r31's other stages (revision A's synthesis to
-  global placement, the partition and its ECO, and revision B of both
-  releases, whose placement stage wrote r31's database again with the
-  step).
+  not been run in one go. r33 built release 1.0's layouts and hand-off of
+  all three levels from a clean checkout of ``f32f888`` and compared them
+  with ``doc/handoff_manifest.tsv`` (every LEF, Liberty, netlist, DEF and SDC equal; GDS of the same sizes and
+  equal record by record to r31's and r32's); its placement stage set
+  revision A's pair and also revision B's, which came out the other way in
+  that run. The sign-off runs of those files are r28's (partition and
+  revision B) and r32's (revision A); release 1.1's are r31's (partition
+  and revision B) and r32's (revision A), whose build reused r31's stages
+  where their inputs had not changed.
 * Ties that no run has shown may act alike on another machine or after a
   change to a script; the comparison of a rebuild with the hand-off
   manifests (``scripts/compare_build.py``) is what finds one.

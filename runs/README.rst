@@ -508,3 +508,13 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      - 6,106
      - release 1.1's revision A again, on the rebuilt release 1.0 database; SIGNOFF PASS (31 checks, ``--record``), release run PASS (32)
+   * - `r33 <r33_clean_layouts.rst>`_
+     - all three
+     - hand-off
+     -
+     -
+     -
+     - 0
+     - 0
+     -
+     - clean checkout of ``f32f888``: release 1.0's layouts and hand-off of the partition and both revisions; the tie step set both revisions' pairs; all 23 checksummed views equal release 1.0's manifest, GDS equal record by record

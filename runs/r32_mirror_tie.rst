@@ -286,9 +286,10 @@ What stays open
 ---------------
 
 - ``make signoff`` from a clean checkout of a commit with the tie step has
-  not been run; this run reused r31's stages where their inputs had not
-  changed, and ran again every stage and sign-off run whose inputs the
-  change touched.
+  not been run in one go; this run reused r31's stages where their inputs
+  had not changed, and ran again every stage and sign-off run whose inputs
+  the change touched. r33 then built release 1.0's layouts and hand-off
+  from a clean checkout and found them equal to release 1.0's manifest.
 - Ties that no run has shown may act alike on another machine or after a
   change to a script. The stage writes nothing that would show one; a
   comparison of the rebuild with the hand-off manifests finds it.

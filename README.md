@@ -78,12 +78,15 @@ with release 1.0's figures. Open:
 - the floorplan check's west strip row, as in release 1.0 (57 and 68 on the
   final databases, in `signoff/pending`);
 - `make signoff` from a clean checkout of a commit with the tie step has
-  not been run: r32 ran revision A's stages from placement on, revision A's
-  release 1.1 stage, and revision A's sign-off, release and check runs of
-  both releases, in a build folder that held r31's synthesis, floorplan and
-  global placement of revision A, r31's partition and its release 1.1 ECO,
-  and r31's revision B of both releases (whose placement stage, run again
-  with the step, wrote r31's database byte for byte);
+  not been run in one go. r33 built release 1.0's layouts and hand-off of
+  all three levels from a clean checkout of `f32f888` (the flow of
+  `d5cb17d`) and compared them with release 1.0's manifest (every LEF, Liberty, netlist, DEF and SDC equal; GDS of the same sizes and
+  equal record by record to r31's and r32's);
+  its placement stage set revision A's pair and, this time, revision B's
+  too, which had come out the other way. The sign-off runs of those files
+  are r28's (partition, revision B) and r32's (revision A), and release
+  1.1's are r31's (partition, revision B) and r32's (revision A), whose
+  build reused r31's stages where their inputs had not changed;
 - ties that no run has shown may act alike on another machine; the
   hand-off comparison (`scripts/compare_build.py`) is what would find one.
 
