@@ -95,9 +95,9 @@ Both resets are active low and must be driven by registers on their own
 clock. They are independent, so you can assert and release them in any order
 or together. At power-up assert both. After ``rst_n`` is released, the block
 clears its memories for 256 cycles of ``clk``. During that time it takes no
-descriptor and answers every register access with SLVERR, so software can poll
-``STATUS`` until the read returns OKAY. An ``axi_rst_n`` alone leaves traffic
-and tables running.
+descriptor and answers every access with SLVERR but a read of ``STATUS`` or
+``CAPABILITY``, which is answered OKAY with ``STATUS[1]`` (clear busy) set.
+An ``axi_rst_n`` alone leaves traffic and tables running.
 
 After a core reset
 ------------------
@@ -105,7 +105,7 @@ After a core reset
 A core reset empties every table and register, so the block drops every frame
 until you program it again. ``STATUS[0]`` reads 1 to show this. The steps are:
 
-1. Read ``STATUS`` until the response is OKAY, and check that bit 0 is set.
+1. Read ``STATUS`` until bit 1 reads 0, and check that bit 0 is set.
 2. Write 1 to ``STATUS`` to clear bit 0.
 3. Program ``UC_PROMISC``, ``MC_PROMISC``, ``BC_ACCEPT``, ``UNTAGGED_ACCEPT``
    and ``VLAN_PROMISC``. Note that an untagged frame reaches only the pools in

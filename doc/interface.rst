@@ -66,7 +66,8 @@ accept, so a port accepts at most one descriptor every third cycle. It is
 also low while the core is in reset, during the memory clear that follows a
 core reset (256 cycles), and while the top asks the port to hold back
 because its multicast queue is full (see `Multicast bank conflicts`_). It
-never depends combinationally on ``descP_valid``.
+never depends combinationally on ``descP_valid``. ``descP_valid`` may fall
+before the descriptor is accepted, and the descriptor is then not taken.
 
 Descriptor format
 ~~~~~~~~~~~~~~~~~
@@ -187,8 +188,9 @@ ignored.
      - out, in, out, out
      - Read data.
 
-The slave handles one access at a time. When a read and a write are both
-offered in the same cycle with no access under way, the write is taken first.
+The slave can take a read and a write at the same edge. It carries out one
+access at a time, a write before a read taken at the same edge, and answers
+them in that order.
 Every access that is taken gets exactly one response, OKAY (0) or SLVERR (2).
 An access answered with SLVERR changes nothing, and a read answered with
 SLVERR returns zero data.
@@ -403,7 +405,8 @@ A lookup reads each table at one edge: the filter ways one edge after the
 accept (E1), the overflow bucket and the VLAN ID entries at E1, the VLAN pool
 vector at E2, and the multicast row when its bank serves the bin (E3 without
 a wait). The shared flags and mirror rules are read when the result is
-formed (E5 to E7).
+formed (E5 to E7). A write takes effect before its response is presented, so
+a descriptor accepted after the response sees it.
 
 .. list-table:: Requests that meet on one resource
    :header-rows: 1
@@ -429,7 +432,8 @@ formed (E5 to E7).
      - The write takes a bank cycle that no lookup claims, or the next cycle
        after it has waited 16. It clears the bank's last-row register if that
        holds the bin. A lookup served before the write or in the same
-       cycle sees the old row, one served after it the new one.
+       cycle sees the old row, one served after it the new one. A bitmap
+       read takes its bank cycle in the same way.
    * - Register access and a reset or the clear
      - Answered with SLVERR; nothing changes.
 
@@ -467,19 +471,25 @@ accept a descriptor at the first three edges at which ``rst_n`` is low, and
 logic behind the port enters reset at that fourth edge, so no descriptor is
 accepted while it is in reset. A descriptor accepted at one of those three
 edges gets no result, and a result still in flight when ``rst_n`` falls may
-be lost, but no result leaves wrong or out of order. Every register access is answered with SLVERR while the core is in
-reset, and every access but a read of ``STATUS`` or ``CAPABILITY`` while it is
-clearing. No port accepts
-a descriptor while the logic behind it is in reset. An AXI access under way
-when the core reset starts completes with SLVERR.
+be lost, but no result leaves wrong or out of order. Every port can accept a
+descriptor again from the 260th edge after the first edge at which ``rst_n``
+is high.
+
+Every register access is answered with SLVERR while the core is in reset,
+and every access but a read of ``STATUS`` or ``CAPABILITY`` while it is
+clearing. An access that the core completed before its reset took effect can
+still be answered OKAY, up to the third edge after ``rst_n`` first falls, and
+the clear then undoes it. Every other access under way completes with SLVERR.
 
 An AXI reset (``axi_rst_n``) resets the AXI4-Lite slave alone. From the first
 ``axi_clk`` edge at which ``axi_rst_n`` is low, the slave drives its valid and
-ready outputs low. Traffic,
-tables and ``STATUS`` are untouched. An access that was handed to the core
-before the AXI reset completes there, and its response is dropped. After the
-AXI reset ends, the slave keeps ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` low until the core has finished that access.
+ready outputs low. No transfer takes place at an edge at which ``axi_rst_n``
+is low. Traffic, tables and ``STATUS`` are untouched. An access that was
+handed to the core before the AXI reset completes there, and its response is
+dropped. A write whose response an AXI reset drops may or may not have taken
+effect, so read the resource back. After the AXI reset ends, the slave keeps
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until the core
+has finished that access.
 
 Partition ``rpc_port``
 ----------------------
