@@ -90,6 +90,7 @@ include flow/eco/rpc_top.mk
 include flow/eco/checks.mk
 include flow/eco/handoff.mk
 include flow/eco12/sources.mk
+include flow/eco12/rpc_top.mk
 
 # sign-off of every level and revision from a clean checkout, the project's
 # own checks and the hand-off views; this takes hours and runs outside CI

@@ -1,12 +1,22 @@
 --- a/rtl/rpc_policy.sv
 +++ b/rtl/rpc_policy.sv
-@@ -61,10 +61,12 @@
+@@ -52,7 +52,10 @@
+   localparam int POINTER_BITS = $clog2(LOOKUP_DEPTH);
+   localparam int COUNT_BITS = $clog2(LOOKUP_DEPTH + 1);
+ 
++  // The source-MAC compares take the top bits, so that every older field
++  // keeps its place in the entry registers.
+   typedef struct packed {
++    logic [3:0]  smac_match;
+     logic [1:0]  kind;
+     logic        hit;
+     logic [5:0]  pool;
+@@ -61,10 +64,11 @@
      logic [63:0] vlan_pools;
      logic        loopback;
      logic [5:0]  src_pool;
 -    logic [3:0]  other_match;
 +    logic [3:0]  vlan_match;
-+    logic [3:0]  smac_match;
    } lookup_t;
  
 -  logic [3:0]              arriving_match;
@@ -15,7 +25,7 @@
    lookup_t                 entry [LOOKUP_DEPTH];
    lookup_t                 head;
    logic [POINTER_BITS-1:0] write_pointer;
-@@ -83,7 +85,8 @@
+@@ -83,7 +87,8 @@
  
    logic                    e6_valid;
    logic [63:0]             e6_vector;
@@ -25,7 +35,7 @@
    logic                    e6_unicast_hit;
    logic [5:0]              e6_pool;
  
-@@ -100,16 +103,15 @@
+@@ -100,16 +105,15 @@
    logic [7:0][2:0]         group_lowest;
    logic [5:0]              lowest;
  
@@ -49,17 +59,24 @@
      end
    end
  
-@@ -126,7 +128,8 @@
+@@ -118,6 +122,7 @@
+     for (int i = 0; i < LOOKUP_DEPTH; i++) begin
+       if (lkp_valid && write_pointer == POINTER_BITS'(i)) begin
+         entry[i] <= '{
++          smac_match:  arriving_smac,
+           kind:        lkp_kind,
+           hit:         lkp_hit,
+           pool:        lkp_pool,
+@@ -126,7 +131,7 @@
            vlan_pools:  lkp_vlan_pools,
            loopback:    lkp_loopback,
            src_pool:    lkp_src_pool,
 -          other_match: arriving_match
-+          vlan_match:  arriving_vlan,
-+          smac_match:  arriving_smac
++          vlan_match:  arriving_vlan
          };
        end
      end
-@@ -190,17 +193,21 @@
+@@ -190,17 +195,21 @@
  
    always_ff @(posedge clk) begin
      e6_vector <= pruned;
