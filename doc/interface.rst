@@ -404,9 +404,16 @@ Timing of table contents
 A lookup reads each table at one edge: the filter ways one edge after the
 accept (E1), the overflow bucket and the VLAN ID entries at E1, the VLAN pool
 vector at E2, and the multicast row when its bank serves the bin (E3 without
-a wait). The shared flags and mirror rules are read when the result is
-formed (E5 to E7). A write takes effect before its response is presented, so
-a descriptor accepted after the response sees it.
+a wait). It reads the shared flag words (``UC_PROMISC``, ``MC_PROMISC``,
+``BC_ACCEPT``, ``UNTAGGED_ACCEPT`` and ``VLAN_PROMISC``) at E6. It reads each
+mirror rule's ``MIRROR_MAC_LO``, ``MIRROR_MAC_HI`` and the VLAN ID of its
+``MIRROR_MATCH`` at E5, when the lookup enters the policy's buffer, and its
+``MIRROR_CTRL`` and the pool of its ``MIRROR_MATCH`` at E7, when the final
+vector is formed. A lookup that waits in the buffer, for its own row or behind
+a multicast lookup, reaches E6 and E7 later by its wait. Each register is used
+whole as it stood at its edge, and a rule uses only the field of
+``MIRROR_MATCH`` that its kind compares. A write takes effect before its
+response is presented, so a descriptor accepted after the response sees it.
 
 .. list-table:: Requests that meet on one resource
    :header-rows: 1
@@ -434,6 +441,11 @@ a descriptor accepted after the response sees it.
        holds the bin. A lookup served before the write or in the same
        cycle sees the old row, one served after it the new one. A bitmap
        read takes its bank cycle in the same way.
+   * - Lookup and a write of a flag word or a mirror rule register
+     - The lookup uses the whole old or the whole new value, at the edge
+       given above for that register. A write that lands at an edge before
+       that edge is seen by the lookup, and one that lands at that edge or
+       later is not.
    * - Register access and a reset or the clear
      - Answered with SLVERR; nothing changes.
 
