@@ -71,7 +71,11 @@
       "+test=registers",
       "+test=directed",
       "+test=priority_tag",
-      "+test=mc_random +seed=2"
+      "+test=mc_random +seed=2",
+      "+test=mirror_vlan",
+      "+test=mirror_smac",
+      "+test=mirror_kind",
+      "+test=mirror_wait"
     ],
     "timescale": "1ns/1ps"
   },

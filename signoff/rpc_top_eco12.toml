@@ -7,33 +7,20 @@ synth = "build/rpc_top_eco12/1_synth.v"
 odb = "build/rpc_top_eco12/6_final.odb"
 gds = "build/rpc_top_eco12/6_final.gds"
 
-# Release 1.1 changes the partition alone. Revision A's final database of
-# release 1.0 is timed on the ECO'd partition's views and streamed again with
-# its GDS, and nothing of the top moves. The start is release 1.0's final DEF,
-# because the release 1.1 database is release 1.0's written again, byte for
-# byte, and sign-off does not take the final layout itself as its start.
+# Release 1.2 changes the pool policy's logic on release 1.1's final
+# database of revision A. Only the new cells, the logic that they leave
+# without loads and the nets that they touch may differ. New registers join
+# the clock tree at their siblings' leaves.
 [frozen]
-start = "build/rpc_top/6_final.def"
-keep = ["netlist", "placement", "clock_tree", "pins", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
+start = "build/rpc_top_eco/6_final.def"
+keep = ["placement", "clock_tree", "pins", "outline"]
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
 figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
 max = 0
 
 [[mode]]
@@ -138,7 +125,12 @@ output_ns = [0.0, 0.850]
 patch = "tests/faults/or_write_model.patch"
 fails = "bench"
 
-# The ECO's result unit must clear the tagged flag of a VLAN ID 0 frame
+# Release 1.1's result unit must clear the tagged flag of a VLAN ID 0 frame
 [[fault]]
-patch = "tests/faults/eco_vid_test_dropped.patch"
+patch = "tests/faults/eco12_vid_test_dropped.patch"
+fails = "bench"
+
+# Each lookup must apply every mirror rule register as it stood at one edge
+[[fault]]
+patch = "tests/faults/eco12_split_read.patch"
 fails = "bench"
