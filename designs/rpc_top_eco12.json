@@ -70,12 +70,8 @@
       "+test=overflow_commit",
       "+test=registers",
       "+test=directed",
-      "+test=priority_tag",
       "+test=mc_random +seed=2",
-      "+test=mirror_vlan",
-      "+test=mirror_smac",
-      "+test=mirror_kind",
-      "+test=mirror_wait"
+      "+test=release_cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -9,8 +9,11 @@ formed a VLAN or source-MAC rule's match with the rule's enable and kind of
 destination, from the same register, at E7. A write that landed between the
 two gave a copy to a pool that neither value of the register names.
 
-The bench patch of release 1.2 (``eco/1.2/bench.patch``) adds four runs.
-Each one first finds the edge at which a register write lands, by toggling
+The bench patch of release 1.2 (``eco/1.2/bench.patch``) adds four cases.
+The design file of release 1.2 runs them, each from every rule disabled,
+after release 1.1's ``priority_tag`` case in one run, ``+test=release_cases``,
+because the sign-off's ``design`` check allows twelve bench runs; each case
+can also be run alone by its name. Each one first finds the edge at which a register write lands, by toggling
 a bit of ``UC_PROMISC`` (read at E6) under matching lookups: 5 edges after
 the write's AW and W handshakes in every run. It then sweeps a rule write
 over lookups accepted from 12 edges before the handshake to 12 after it,
@@ -43,9 +46,10 @@ The release 1.2 testbench was built with Verilator 5.046 against release
 1.1's RTL (``make eco-sources``, ``build/eco/src/rtl``), with the options and
 cell models of the bench check's own build (the command of
 ``build/signoff/r35_bench_1_2/bench/build.log.cmd`` with the RTL folder
-changed), and each run was started alone with ``+verilator+seed+1
+changed), and each case was started alone with ``+verilator+seed+1
 +period_ns=0.943``. All four fail (exit status 1), ``mirror_kind`` and
-``mirror_wait`` at the limit of 10 mismatches. The first mismatch of
+``mirror_wait`` at the limit of 10 mismatches, and so does
+``release_cases`` (at the first sweep, after ``priority_tag`` passes). The first mismatch of
 ``mirror_vlan`` is the lookup accepted at the write's handshake edge:
 
 .. code-block:: text
@@ -66,22 +70,25 @@ cycles:
 
    BENCH FAIL mirror_kind: port 0 descriptor 0011223344550a0b0c0d0e1f51230985 accepted at 1034: pools 0000020000000020 primary 5, expected pools 0000010000000020 primary 5 (cycle 1043)
    BENCH FAIL mirror_wait: port 0 descriptor 051dc21f732f0a0b0c0d0e0ff1231bb9 accepted at 1052: pools 0000000000000121 primary 0, expected pools 0000010000000120 primary 5 (cycle 1065)
+   BENCH FAIL release_cases: port 0 descriptor 0011223344550a0b0c0d0e0f912319c9 accepted at 4131: pools 0000000000000021 primary 0, expected pools 0000010000000020 primary 5 (cycle 4140)
 
 Release 1.2
 -----------
 
 On release 1.2's sources (``make eco12-sources``), ``signoff run
-signoff/rpc_top_eco12.toml --only bench -j 4 --out
-build/signoff/r35_bench_1_2`` passes 20 of 20 items (the twelve runs of
-release 1.1, the four new ones and the bench's general checks) in 138 s,
-with a sustained interval of 3 cycles and a latency of 8 cycles. In
-``mirror_wait`` the longest wait was 4 cycles, and 48 lookups read the new
-rule only because of their wait.
+signoff/rpc_top_eco12.toml --only lock,design,bench -j 4 --out
+build/signoff/eco12_bench2`` passes the design file's checks and 16 of 16
+bench items (the twelve runs and the bench's general checks) in 141 s, with
+a sustained interval of 3 cycles and a latency of 8 cycles. In the sweep
+under bank conflicts the longest wait was 4 cycles, and 48 lookups read the
+new rule only because of their wait. With the four cases as runs of their
+own (``build/signoff/r35_bench_1_2``), 20 of 20 items passed, and the
+``design`` check failed on the count of runs (16, at most 12).
 
 The fault ``tests/faults/eco12_split_read.patch`` puts the VLAN rule's
 enable and kind back at E5 in release 1.2's policy. Planted by hand in a
 copy, it failed ``mirror_vlan``, ``mirror_kind`` and ``mirror_wait``, while
-``mirror_smac`` and the twelve older runs passed. It is a ``[[fault]]`` of
+``mirror_smac`` and the older runs passed. It is a ``[[fault]]`` of
 both release 1.2 configurations, which the sign-off's ``faults`` check runs.
 ``tests/faults/eco12_vid_test_dropped.patch`` is release 1.1's fault on the
 release 1.2 sources, and fails ``priority_tag``.

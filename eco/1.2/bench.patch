@@ -64,7 +64,7 @@
        set_spans(item.accept, cycle);
        override.delete();
        override[probe_key] = probe_old;
-@@ -3784,6 +3820,323 @@
+@@ -3784,6 +3820,339 @@
        fail($sformatf("priority_tag: latency %0d over %0d", measured_latency_max, RESULT_LATENCY));
    endtask
  
@@ -255,6 +255,8 @@
 +    strict_latency = 1'b1;
 +    for (int i = 0; i < BINS; i++)
 +      bin_taken[i] = 1'b0;
++    for (int rule = 0; rule < 4; rule++)
++      write_mirror(rule, 1'b0, 0, '0, '0, '0, '0);
 +    write_flag(UC_PROMISC, pool_bit(5));
 +    write_flag(VLAN_PROMISC, '1);
 +  endtask
@@ -385,10 +387,24 @@
 +      fail($sformatf("mirror_wait: only %0d lookups waited across the write, under %0d", sweep_exposed, EXPOSED_LEAST));
 +  endtask
 +
++  // The cases of releases 1.1 and 1.2 in one run, each sweep from every
++  // rule disabled, so that the bench keeps to twelve runs.
++  task automatic test_release_cases();
++    test_priority_tag();
++    drain();
++    test_mirror_vlan();
++    drain();
++    test_mirror_smac();
++    drain();
++    test_mirror_kind();
++    drain();
++    test_mirror_wait();
++  endtask
++
    task automatic test_mc_random();
      longint end_cycle;
      strict_latency = 1'b0;
-@@ -3838,6 +4191,10 @@
+@@ -3838,6 +4207,11 @@
        "registers": test_registers();
        "directed": test_directed();
        "priority_tag": test_priority_tag();
@@ -396,6 +412,7 @@
 +      "mirror_smac": test_mirror_smac();
 +      "mirror_kind": test_mirror_kind();
 +      "mirror_wait": test_mirror_wait();
++      "release_cases": test_release_cases();
        default: begin
          $display("BENCH FAIL %s: unknown test", test_name);
          $fatal(1, "rpc_tb unknown test");
