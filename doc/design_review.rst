@@ -9,7 +9,8 @@ revised plan was checked again in the same way, which gave rows S1 to S5.
 The plan of the release 1.1 ECO (priority-tagged frames classified as
 untagged) was checked in the same way before it was carried out, which gave
 rows E1 to E6. Row E7 is a fault that the clean rebuilds of release 1.1
-found in the flow itself.
+found in the flow itself. Row E8 is a fault of the released policy unit,
+shown by a register write under traffic, that release 1.2 mends.
 
 The last column names the bench run or the sign-off run that shows the fault
 closed. The bench runs are those of the top-level testbench, and the model
@@ -258,3 +259,20 @@ tests are those of the reference model.
        equals release 1.0's with the step. r33 (clean checkout): the step
        set revision A's pair and revision B's, which came out the other
        way there, and all 23 checksummed views of the three levels equal release 1.0's manifest
+   * - E8
+     - high
+     - The policy unit formed a VLAN or source-MAC mirror rule's match with
+       the rule's enable and kind when the lookup entered its buffer (E5),
+       and added the rule's destination, from the same ``MIRROR_CTRL`` word,
+       at E7. A write of 0 to an enabled kind-1 rule that landed between the
+       two gave pools 0 and 5 with primary pool 0, which neither value of
+       the register names; a change of kind and a lookup waiting for its
+       row were torn in the same way.
+     - The buffer keeps each rule's raw VLAN ID and source-MAC compares, and
+       the rule's enable, kind and destination are applied together at E7.
+       The interface specification gives the edge at which each flag word
+       and mirror rule register is read.
+     - r35: ``release_cases`` fails on release 1.1's RTL and passes on
+       release 1.2's; ``[[fault]]`` with
+       ``tests/faults/eco12_split_read.patch`` in each release 1.2
+       configuration
