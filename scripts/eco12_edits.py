@@ -494,15 +494,23 @@ def write_tcl(path, netlist, edits, redrive, moves):
         return name.replace("[", "\\[").replace("]", "\\]")
 
     # nets whose loads are not scan inputs move to the new other-match nets
+    def terminals(name, pin):
+        """Pins that a load reaches through buffers and inverters."""
+        if not (netlist.is_comb(name) and re.match(r"(BUF|HB|INV)", netlist.insts[name][0])):
+            return [(name, pin)]
+        reached = []
+        for load, load_pin in netlist.loads.get(netlist.output_net(name), []):
+            reached.extend(terminals(load, load_pin))
+        return reached
+
     move_pins = []
     for old_net, new_net in moves:
         for name, pin in netlist.loads.get(old_net, []):
-            if pin == "SI":
+            scan = [terminal_pin == "SI" for terminal, terminal_pin in terminals(name, pin)]
+            if all(scan):
                 continue
-            if netlist.is_comb(name) and re.match(r"(BUF|HB)", netlist.insts[name][0]):
-                for load, load_pin in netlist.loads.get(netlist.output_net(name), []):
-                    if load_pin == "SI":
-                        fail(f"{name} on {old_net} feeds a scan input and a function")
+            if any(scan):
+                fail(f"{name} on {old_net} feeds a scan input and a function")
             move_pins.append((name, pin, new_net))
     # the old drivers of the arriving match nets are disconnected
     disconnect = []
