@@ -42,8 +42,8 @@ NPROC ?= 8
 CI_OUT = $(BUILD)/ci
 SIGNOFF := signoff run -j $(NPROC)
 
-.PHONY: ci ci-model ci-function ci-flow ci-eco
-ci: tool-versions ci-model ci-function ci-flow ci-eco
+.PHONY: ci ci-model ci-function ci-flow ci-eco ci-eco12
+ci: tool-versions ci-model ci-function ci-flow ci-eco ci-eco12
 	@echo "ci: every step passed"
 
 # the tools and host of this build, beside its results
@@ -82,6 +82,14 @@ ci-eco:
 	python3 -m pytest -q $(ECO_SRC)/tests
 	$(SIGNOFF) signoff/rpc_port_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rpc_port_eco_function
 
+# release 1.2: the patched sources, their model tests, and the top
+# configuration's function checks
+ci-eco12:
+	@echo "ci: release 1.2 sources, model tests and function checks"
+	$(MAKE) eco12-sources
+	python3 -m pytest -q $(ECO12_SRC)/tests
+	$(SIGNOFF) signoff/rpc_top_eco12.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/rpc_top_eco12_function
+
 include flow/checks.mk
 include flow/handoff.mk
 include flow/eco/sources.mk
@@ -91,6 +99,9 @@ include flow/eco/checks.mk
 include flow/eco/handoff.mk
 include flow/eco12/sources.mk
 include flow/eco12/rpc_top.mk
+include flow/eco12/layout.mk
+include flow/eco12/checks.mk
+include flow/eco12/handoff.mk
 
 # sign-off of every level and revision from a clean checkout, the project's
 # own checks and the hand-off views; this takes hours and runs outside CI
@@ -105,9 +116,12 @@ include flow/eco12/rpc_top.mk
 #  4. release 1.1: the partition's ECO on its release 1.0 database and its
 #     sign-off, and both revisions of the top on the ECO'd partition;
 #  5. both tops' release 1.1 sign-off, the project's checks on them and the
-#     release 1.1 hand-off.
+#     release 1.1 hand-off;
+#  6. release 1.2: both revisions of the top changed on their release 1.1
+#     databases, their sign-off, the project's checks on them and the
+#     release 1.2 hand-off.
 # Every step runs even when an earlier one fails; the status is the worst.
-.PHONY: signoff signoff-checks signoff-eco
+.PHONY: signoff signoff-checks signoff-eco signoff-eco12
 signoff:
 	status=0; \
 	$(MAKE) tool-versions || status=1; \
@@ -115,6 +129,7 @@ signoff:
 	$(MAKE) -k signoff-rpc_top signoff-rpc_top_b signoff-checks || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) signoff-eco12 || status=1; \
 	exit $$status
 
 # release 1.1 alone, on release 1.0's final databases
@@ -124,6 +139,15 @@ signoff-eco:
 	$(MAKE) -k signoff-rpc_top_eco signoff-rpc_top_b_eco || status=1; \
 	$(MAKE) -j1 -k checks-eco || status=1; \
 	$(MAKE) handoff-eco || status=1; \
+	exit $$status
+
+# release 1.2 alone, on release 1.1's final databases
+signoff-eco12:
+	status=0; \
+	$(MAKE) -k eco12-rpc_top eco12-rpc_top_b || status=1; \
+	$(MAKE) -k signoff-rpc_top_eco12 signoff-rpc_top_b_eco12 || status=1; \
+	$(MAKE) -j1 -k checks-eco12 || status=1; \
+	$(MAKE) handoff-eco12 || status=1; \
 	exit $$status
 
 # the project's checks on both revisions, one at a time
@@ -142,5 +166,8 @@ release-rpc_top_b:
 	signoff run signoff/rpc_top_b.toml --release -j 6 --out $(BUILD)/signoff/rpc_top_b_release
 
 # release runs of release 1.1
-.PHONY: release-eco
+.PHONY: release-eco release-eco12
 release-eco: release-rpc_port_eco release-rpc_top_eco release-rpc_top_b_eco
+
+# release runs of release 1.2
+release-eco12: release-rpc_top_eco12 release-rpc_top_b_eco12
