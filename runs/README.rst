@@ -518,3 +518,33 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - 0
      -
      - clean checkout of ``f32f888``: release 1.0's layouts and hand-off of the partition and both revisions; the tie step set both revisions' pairs; all 23 checksummed views equal release 1.0's manifest, GDS equal record by record
+   * - `r34 <r34_clean_build_new_host.rst>`_
+     - all
+     - signed off, releases 1.0 and 1.1
+     -
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS on all six configurations on a new host; west strip row fails
+   * - `r35 <r35_mirror_write_cases.rst>`_
+     - rpc_top
+     - bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_cases fails on release 1.1's RTL, passes on release 1.2's
+   * - `r36 <r36_eco12_layout_attempt.rst>`_
+     - rpc_top, rpc_top_b
+     - ECO placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - netlist edits equal to the patched synthesis; routing killed for lack of memory

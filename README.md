@@ -14,6 +14,36 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 ![rpc_top_b routed (r27)](runs/images/rpc_top_b_r27.png)
 
+## Release 1.2 (in progress)
+
+Release 1.2 makes every lookup use each flag word and each mirror rule
+register as it stood at one edge (*Interface of the receive pool
+classifier*, section Timing of table contents). Release 1.1's policy unit
+took a VLAN or source-MAC rule's enable and kind when the lookup entered its
+buffer (E5) and the rule's destination at E7, so a `MIRROR_CTRL` write
+between the two could copy a frame to a pool that no value of the register
+names. In release 1.2 the buffer keeps each rule's raw VLAN ID and
+source-MAC compares, and `MIRROR_CTRL` is applied whole at E7. The RTL and
+testbench changes are patches in `eco/1.2/`, applied after release 1.1's,
+and the tops are to be changed on their release 1.1 databases; the partition
+does not change.
+
+Closed: the interface specification's edges, the RTL patch, the bench run
+`release_cases`, which fails on release 1.1's RTL and passes on release
+1.2's with a sustained interval of 3 cycles and a latency of 8 (r35), the
+split-read fault of both release 1.2 configurations, and the netlist edits
+of both revisions, equal by simulation to the patched RTL's synthesis (r36).
+Open: the layout stage of both revisions (r36's runs ran out of memory in
+detailed routing), the goals of the `[frozen]` tables in
+`signoff/rpc_top_eco12.toml` and `signoff/rpc_top_b_eco12.toml`, their
+sign-off and release runs, the project's checks on the release 1.2 layouts,
+the release 1.2 hand-off, and `make signoff` of all three releases from a
+clean checkout.
+
+r34, `make -j3 signoff` from a clean checkout of `2a278f2` on a new host,
+signed off every level and revision of releases 1.0 and 1.1 again (SIGNOFF
+PASS on all six configurations) and failed on the west strip row alone.
+
 ## Release 1.1
 
 Release 1.1 classifies a priority-tagged frame (VLAN ID 0, the null VLAN ID
@@ -288,6 +318,23 @@ make checks-eco handoff-eco                    # the project's checks and the re
 release 1.0. `make release-eco` runs the release runs of the three release
 1.1 configurations. No release 1.1 stage writes a folder of release 1.0.
 
+Release 1.2 changes both tops on their release 1.1 final databases:
+
+```
+make eco12-sources                             # release 1.1's patches, then eco/1.2/, in build/eco12/src
+make synth-rpc_top_eco12                       # synthesis of the patched top
+make eco12-rpc_top eco12-rpc_top_b             # netlist edits, layout stage, GDS and pictures
+make signoff-rpc_top_eco12 signoff-rpc_top_b_eco12
+make checks-eco12 handoff-eco12
+```
+
+The netlist edits come from `scripts/eco12_edits.py`, which reads a dump of
+each revision's release 1.1 netlist and writes `build/REV_eco12/eco_edits.tcl`;
+it stops unless every named register of the edited netlist has the next
+state of the patched RTL's synthesis over 8,192 simulated cycles (the
+sign-off's `equiv` check is the proof). `make signoff-eco12` runs these in
+order, and `make signoff` runs it after release 1.1.
+
 ## Layout of the repository
 
 | Folder | Content |
@@ -295,9 +342,9 @@ release 1.0. `make release-eco` runs the release runs of the three release
 | `rtl/` | SystemVerilog of both levels, one module a file; `rtl/models/` holds the SRAM models |
 | `tb/` | the top testbench and the clock gate model for simulation |
 | `model/`, `tests/` | the Python reference model, its tests and the directed cases for the bench |
-| `flow/` | Yosys synthesis, the OpenROAD library and each level's stages, the SDC in `flow/constraints/`; `flow/eco/` holds release 1.1's rules |
-| `designs/`, `signoff/` | the sign-off design files, configurations and locked limits; `*_eco` are release 1.1's |
-| `eco/` | release 1.1's RTL, model and testbench changes, as patches to the released files |
+| `flow/` | Yosys synthesis, the OpenROAD library and each level's stages, the SDC in `flow/constraints/`; `flow/eco/` and `flow/eco12/` hold release 1.1's and 1.2's rules |
+| `designs/`, `signoff/` | the sign-off design files, configurations and locked limits; `*_eco` are release 1.1's, `*_eco12` release 1.2's |
+| `eco/` | release 1.1's RTL, model and testbench changes, as patches to the released files; `eco/1.2/` release 1.2's, applied after them |
 | `scripts/` | the project's own checks |
 | `doc/` | the interface specification, the plan, the design review and integration notes |
 | `runs/` | the table of runs, their records and layout pictures |
