@@ -10,6 +10,19 @@ source flow/rpc_top/setup.tcl
 source flow/rpc_top/views.tcl
 source flow/rpc_top/backend.tcl
 source flow/rpc_top/reports.tcl
+# The change's nets run through the mouth of the channel between each pair
+# of partitions, beside the policy units. With every other wire held, the
+# router cleared revision A's markers to 16 in ten rounds and to 8 in
+# thirteen, and then stayed between 5 and 15 to the 27th round; a second
+# pass of the marked nets of the change alone, around keep-outs over the
+# markers, left 22. The first pass takes 20 rounds; the second routes the
+# change's nets again with every signal net within eco_neighbour_halo of a
+# marker, as the release 1.0 flow's repair does (flow/lib/eco_route.tcl,
+# repair_incremental), in the router's default of 64 rounds, which stop
+# early once no marker is left.
+set eco_route_rounds 20
+set eco_second_pass_rounds 64
+set eco_neighbour_halo 0.5
 set results $::env(FLOW_RESULTS)
 set start $::env(FLOW_ECO_START)
 set reports $results/reports
@@ -201,16 +214,19 @@ proc place_and_route_change {label edit_command fill_prefix drc_report} {
   set held_changed [route_nets_incremental $touched $drc_report $::eco_route_rounds]
   set markers [count_markers $drc_report]
 
-  # Route the changed nets of the markers once more, around keep-outs
-  # over the markers. Held nets keep their wires.
+  # Route the touched nets again with the held nets that run within
+  # eco_neighbour_halo of a marker, all with new guides: a held net's wire
+  # can take the only access of a new pin. The neighbours count as nets
+  # routed again.
   if {$markers > 0 && $held_changed == 0} {
-    set again [file rootname $drc_report]_markers.rpt
-    set markers [reroute_own_markers $drc_report $again $touched [expr {2 * $::eco_route_rounds}] 0.3]
-    if {$markers < 0} {
-      set held_changed 1
-      set markers [count_markers $again]
-    }
-    puts "eco12: $label: $markers markers after routing their nets again, see $again"
+    set neighbours [neighbour_nets_of_boxes [marker_boxes $drc_report] $::eco_neighbour_halo $touched]
+    puts "eco12: $label: $markers markers after the first pass, routing the touched nets again with\
+      [llength $neighbours] nets within $::eco_neighbour_halo um of them in $::eco_second_pass_rounds rounds"
+    set touched [concat $touched $neighbours]
+    refresh_guides $touched
+    set drc_report [file rootname $drc_report]_pass2.rpt
+    set held_changed [route_nets_incremental $touched $drc_report $::eco_second_pass_rounds]
+    set markers [count_markers $drc_report]
   }
   global_connect
   set differing [changed_wires $hashes [wire_hashes] $touched]
@@ -219,6 +235,8 @@ proc place_and_route_change {label edit_command fill_prefix drc_report} {
     error "eco12: $label: wires of untouched nets changed: [lrange $differing 0 19]"
   }
   if {$markers != 0} {
+    # keep the database for reading the markers
+    write_db $::results/reports/eco_failed.odb
     error "eco12: $label: the touched nets routed with $markers markers, see $drc_report"
   }
   check_placement -verbose
