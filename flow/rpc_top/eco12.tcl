@@ -16,10 +16,11 @@ source flow/rpc_top/reports.tcl
 # thirteen, and then stayed between 5 and 15 to the 27th round; a second
 # pass of the marked nets of the change alone, around keep-outs over the
 # markers, left 22. The first pass takes 20 rounds; the second routes the
-# change's nets again with every signal net within eco_neighbour_halo of a
-# marker, as the release 1.0 flow's repair does (flow/lib/eco_route.tcl,
-# repair_incremental), in the router's default of 64 rounds, which stop
-# early once no marker is left.
+# nets of the markers again with every signal net within eco_neighbour_halo
+# of one, in the router's default of 64 rounds, which stop early once no
+# marker is left. Its guides are boxes over each net's pins (box_guides in
+# flow/lib/eco_place.tcl), since incremental global routing gave guides
+# that the router found unconnected to their pins (DRT-0218).
 set eco_route_rounds 20
 set eco_second_pass_rounds 64
 set eco_neighbour_halo 0.5
@@ -45,6 +46,23 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_l
 foreach corner $::flow_corners {
   read_spef -corner $corner $start/6_final.spef
 }
+
+# No new cell west of the partitions' east edge and 7 um beyond it. The
+# channels between the partitions open there beside the policy units, and
+# the source-MAC compare cells that the change reads stand in their mouths:
+# with new cells placed in a channel, their wires crossed the mouth back
+# to the policy, and every marker but one of revision A's first passes lay
+# in it (x 320.5 to 321.6 um). With the keep-out, the first pass left 3
+# markers, none there.
+set east 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "rpc_port"} {
+    set east [expr {max($east, [[$inst getBBox] xMax])}]
+  }
+}
+set die [[ord::get_db_block] getDieArea]
+set eco_place_keep_outs [list [list [$die xMin] [$die yMin] [expr {$east + 7000}] [$die yMax]]]
+puts "eco12: no new cell west of [expr {($east + 7000) / 1000.0}] um"
 
 # Return an instance by its database name, or by the name with its
 # brackets escaped.
@@ -214,18 +232,22 @@ proc place_and_route_change {label edit_command fill_prefix drc_report} {
   set held_changed [route_nets_incremental $touched $drc_report $::eco_route_rounds]
   set markers [count_markers $drc_report]
 
-  # Route the touched nets again with the held nets that run within
-  # eco_neighbour_halo of a marker, all with new guides: a held net's wire
-  # can take the only access of a new pin. The neighbours count as nets
-  # routed again.
+  # Route the nets of the markers again with every signal net that runs
+  # within eco_neighbour_halo of a marker, each with box guides, and every
+  # other net held, the first pass's too: a held net's wire can take the
+  # only access of a new pin. The nets of the second pass count as nets
+  # routed again. All 1,637 nets of revision A's first pass and its
+  # neighbours at once took the router over 44 GB.
   if {$markers > 0 && $held_changed == 0} {
-    set neighbours [neighbour_nets_of_boxes [marker_boxes $drc_report] $::eco_neighbour_halo $touched]
-    puts "eco12: $label: $markers markers after the first pass, routing the touched nets again with\
-      [llength $neighbours] nets within $::eco_neighbour_halo um of them in $::eco_second_pass_rounds rounds"
-    set touched [concat $touched $neighbours]
-    refresh_guides $touched
+    set second [lsort -unique [concat [marker_nets $drc_report] \
+      [neighbour_nets_of_boxes [marker_boxes $drc_report] $::eco_neighbour_halo {}]]]
+    puts "eco12: $label: $markers markers after the first pass, routing [llength $second] nets within\
+      $::eco_neighbour_halo um of them again in $::eco_second_pass_rounds rounds"
+    set touched [lsort -unique [concat $touched $second]]
+    set guided [box_guides $second M1 $::min_routing_layer $::max_routing_layer 2]
+    puts "eco12: $label: $guided nets given guides over their pins, two gcells around"
     set drc_report [file rootname $drc_report]_pass2.rpt
-    set held_changed [route_nets_incremental $touched $drc_report $::eco_second_pass_rounds]
+    set held_changed [route_nets_incremental $second $drc_report $::eco_second_pass_rounds]
     set markers [count_markers $drc_report]
   }
   global_connect
