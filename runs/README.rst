@@ -548,3 +548,13 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      -
      -
      - netlist edits equal to the patched synthesis; routing killed for lack of memory
+   * - `r37 <r37_eco12_layout.rst>`_
+     - rpc_top, rpc_top_b
+     - ECO placement and routing
+     -
+     -
+     -
+     -
+     -
+     -
+     - first pass leaves 3 markers once new cells keep out of the channel mouth; second pass killed for lack of memory

@@ -33,12 +33,20 @@ Closed: the interface specification's edges, the RTL patch, the bench run
 1.2's with a sustained interval of 3 cycles and a latency of 8 (r35), the
 split-read fault of both release 1.2 configurations, and the netlist edits
 of both revisions, equal by simulation to the patched RTL's synthesis (r36).
-Open: the layout stage of both revisions (r36's runs ran out of memory in
-detailed routing), the goals of the `[frozen]` tables in
-`signoff/rpc_top_eco12.toml` and `signoff/rpc_top_b_eco12.toml`, their
-sign-off and release runs, the project's checks on the release 1.2 layouts,
-the release 1.2 hand-off, and `make signoff` of all three releases from a
-clean checkout.
+
+Open: the layout stage of both revisions. In r37 its routing of the change
+left markers in every attempt so far: the change's wires crowd the mouth of
+the channel between two partitions, where the source-MAC compare cells that
+the new logic reads stand. The stage now keeps new cells east of the
+partitions (x 324.1 um), which left 3 markers on revision A, none in the
+channel mouth, all beside new cells placed under other nets' M1 or M2 wires
+(commit `918b60e`). Its second pass, which routes the nets of the markers
+again with their neighbours on box guides, was killed for lack of memory
+(49 GB); no release 1.2 database exists yet. Still open after it: the
+goals of the `[frozen]` tables in `signoff/rpc_top_eco12.toml` and
+`signoff/rpc_top_b_eco12.toml`, their sign-off and release runs, the
+project's checks on the release 1.2 layouts, the release 1.2 hand-off, and
+`make signoff` of all three releases from a clean checkout.
 
 r34, `make -j3 signoff` from a clean checkout of `2a278f2` on a new host,
 signed off every level and revision of releases 1.0 and 1.1 again (SIGNOFF
