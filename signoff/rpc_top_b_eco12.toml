@@ -14,6 +14,41 @@ gds = "build/rpc_top_b_eco12/6_final.gds"
 [frozen]
 start = "build/rpc_top_b_eco/6_final.def"
 keep = ["placement", "clock_tree", "pins", "outline"]
+# The edits (scripts/eco12_edits.py) rename the E6 registers that held the
+# other-rule match to hold the VLAN compare, add the E6 source-MAC compare
+# registers and the lookup buffer's four new bits (86 to 89) of each entry,
+# and remove the cells below: the logic that the rewired matches leave
+# without loads, listed as the script writes them into eco_edits.tcl.
+except = [
+  "g_policy*.u_policy.e6_other_match*_reg", "g_policy*.u_policy.e6_vlan_match*_reg",
+  "g_policy*.u_policy.e6_smac_match*_reg", "g_policy*.u_policy.entry*[86]_reg",
+  "g_policy*.u_policy.entry*[87]_reg", "g_policy*.u_policy.entry*[88]_reg",
+  "g_policy*.u_policy.entry*[89]_reg",
+  "place6736", "_56383_", "_56382_", "_56376_", "_56359_", "_56323_",
+  "_56310_", "_56307_", "place6735", "_56481_", "_56479_", "_56478_",
+  "_56476_", "_56461_", "_56401_", "place6734", "_56581_", "_56579_",
+  "_56578_", "_56577_", "_56576_", "_56560_", "_56559_", "_56684_",
+  "_56682_", "_56681_", "_56675_", "_56674_", "_56659_", "_56658_",
+  "_56625_", "_56617_", "_56616_", "_58144_", "_58143_", "_58142_",
+  "_58129_", "_58120_", "_58060_", "_58028_", "place6733", "_58239_",
+  "_58238_", "_58237_", "_58198_", "_58189_", "_58165_", "_58164_",
+  "_58163_", "_58338_", "_58337_", "_58336_", "_58335_", "_58334_",
+  "_58317_", "_58288_", "_58287_", "_58286_", "_58430_", "_58429_",
+  "_58419_", "_58411_", "_58410_", "_58406_", "_58399_", "_59739_",
+  "_59738_", "_59721_", "_59716_", "_59715_", "_59698_", "_59696_",
+  "_59836_", "_59835_", "_59834_", "_59833_", "_59815_", "_59794_",
+  "_59782_", "_59781_", "_59927_", "_59926_", "_59925_", "_59924_",
+  "_59906_", "_59905_", "_59892_", "_59878_", "place6695", "_60025_",
+  "_60024_", "_60015_", "_60007_", "_59950_", "_59949_", "_61501_",
+  "_61500_", "_61499_", "_61490_", "_56358_", "_61479_", "_61478_",
+  "_61461_", "_61460_", "_58027_", "_61598_", "_61597_", "_61594_",
+  "_61593_", "_61592_", "_58160_", "_61579_", "_61557_", "_61554_",
+  "_56389_", "_56388_", "_61687_", "_61686_", "_61685_", "_61684_",
+  "_61680_", "_58332_", "_56572_", "_61670_", "_61669_", "_61659_",
+  "_61650_", "_56548_", "_61781_", "_61780_", "_61768_", "_56673_",
+  "_61760_", "_61715_", "_61707_", "_61695_", "_56612_", "_56611_"
+]
+reason = "the release's netlist edits rename, add and remove these cells and registers; each new register is a clock sink at its siblings' leaves, and no other start cell may move or go"
 
 [[goal]]
 figure = "cells_moved"

@@ -262,6 +262,30 @@ proc eco_contract_edits {} {
     removed [dict get $edits removed]]
 }
 
+# Return each marker of a router report as {box nets}, the box in
+# database units and the nets that its sources name, in the report's order.
+proc marker_entries {report} {
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set entries {}
+  foreach {match sources x1 y1 x2 y2} [regexp -all -inline -line \
+      {^\s*srcs:(.*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
+    set nets {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend nets $name
+      }
+    }
+    lappend entries [list [list [database_units $x1] [database_units $y1] [database_units $x2] \
+      [database_units $y2]] $nets]
+  }
+  if {[llength $entries] != [llength [marker_boxes $report]]} {
+    error "eco12: [llength [marker_boxes $report]] markers in $report, [llength $entries] read with their sources"
+  }
+  return $entries
+}
+
 # Move the new cells (movable) beside each marker of a pass and route
 # again; the routing stage and the repair rounds both take it. The
 # new cells within 1 um of a marker leave their sites, which are filled;
@@ -272,7 +296,12 @@ proc eco_contract_edits {} {
 # guides; every other net is held. Revision B's first pass left 5 markers
 # in 20 rounds, each a short beside new cells under 2 to 5 wire shapes of
 # other nets, where the new cells of three policy units crowd together
-# (x 324 to 341 um). Return the nets routed and the markers left.
+# (x 324 to 341 um).
+# A marker with no new cell within 1 um gives every signal net in it, a
+# held one too, new guides, and they are routed again together: on
+# revision A (r40) a touched net shorted on M7 with a held net's jog in
+# three passes on the same guides, with no new cell within 5 um to move.
+# Return the nets routed and the markers left.
 proc move_marker_cells {label drc_report routed movable fill_prefix next_report} {
   set halo [database_units 1.0]
   set boxes [marker_boxes $drc_report]
@@ -281,18 +310,38 @@ proc move_marker_cells {label drc_report routed movable fill_prefix next_report}
     dict set routed_names $name 1
   }
   set moved {}
+  set beside [dict create]
   foreach name $movable {
     set inst [[block] findInst $name]
     set box [$inst getBBox]
+    set index 0
     foreach marker $boxes {
       lassign $marker x1 y1 x2 y2
       if {[$box xMin] < $x2 + $halo && [$box xMax] > $x1 - $halo
           && [$box yMin] < $y2 + $halo && [$box yMax] > $y1 - $halo} {
-        lappend moved $name
-        break
+        if {[lindex $moved end] ne $name} {
+          lappend moved $name
+        }
+        dict set beside $index 1
       }
+      incr index
     }
   }
+  # the nets of each marker with no new cell beside it take new guides
+  set regrouted {}
+  set index 0
+  foreach entry [marker_entries $drc_report] {
+    if {![dict exists $beside $index]} {
+      foreach name [lindex $entry 1] {
+        set net [[block] findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          lappend regrouted $name
+        }
+      }
+    }
+    incr index
+  }
+  set regrouted [lsort -unique $regrouted]
   foreach marker $boxes {
     lassign $marker x1 y1 x2 y2
     lappend ::eco_place_keep_outs [list [expr {$x1 - $halo}] [expr {$y1 - $halo}] \
@@ -305,7 +354,8 @@ proc move_marker_cells {label drc_report routed movable fill_prefix next_report}
     }
   }
   puts "eco12: $label: [llength $boxes] markers, [llength $moved] new cells within 1 um of them to move,\
-    [llength $marked] routed nets in them"
+    [llength $marked] routed nets in them, [llength $regrouted] nets of markers with no new cell beside\
+    them to route again on new guides ([join $regrouted {, }])"
 
   set snapshot [connection_snapshot]
   set fill_before [fill_names]
@@ -327,9 +377,10 @@ proc move_marker_cells {label drc_report routed movable fill_prefix next_report}
   global_connect
   check_placement -verbose
   set touched [eco_touched_nets $snapshot $moved {}]
+  mark_for_global_route $regrouted
   global_route -end_incremental
-  restore_wires $kept $touched
-  set targets [lsort -unique [concat $touched $marked]]
+  restore_wires $kept [concat $touched $regrouted]
+  set targets [lsort -unique [concat $touched $marked $regrouted]]
   set held_changed [route_nets_incremental $targets $next_report $::eco_route_rounds]
   set markers [count_markers $next_report]
   global_connect

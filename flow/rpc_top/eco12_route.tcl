@@ -33,9 +33,10 @@ set stage_start [clock seconds]
 # dbITerm::setAccessPoint). Pass 0 routes the placed change; a pass that
 # leaves markers writes 5_eco12_pass_N.odb and its state for the next,
 # which moves the new cells beside the markers and routes again. The pass
-# that leaves none writes 5_eco12.odb and the file route_done.
+# that leaves none writes 5_eco12.odb and the file route_done. Four marker
+# passes may follow pass 0, as many as the stage's make rule runs.
 set route_pass [expr {[info exists ::env(FLOW_ECO_PASS)] ? $::env(FLOW_ECO_PASS) : 0}]
-set eco_marker_passes 3
+set eco_marker_passes 4
 file delete $results/route_done
 read_platform {ss ff}
 set_top_threads
