@@ -553,7 +553,16 @@ if {$misses > 0 && $repairs_done < $repair_rounds && [llength [dict get $repairs
   incr repairs_done
   set repair_report $reports/eco_repair_${repair_round}_drc.rpt
   set placed_repair [place_repair "repair $repair_round" make_repairs ECO12_FILL_R${repair_round}_]
-  if {[catch {route_change "repair $repair_round" $placed_repair $repair_report} repair]} {
+  # A round of Vt changes alone leaves every wire as it was and no net to
+  # route; the router stops on a route of no net (DRT-0626, revision A's
+  # round 1 in r40), so such a round routes nothing.
+  if {[llength [dict get $placed_repair touched]] == 0} {
+    puts "eco12: repair $repair_round: no net to route"
+    check_placement -verbose
+    check_supplies
+    set repair [dict create touched {} markers 0 differing 0 \
+      fill_removed [dict get $placed_repair fill_removed] fill_added [dict get $placed_repair fill_added]]
+  } elseif {[catch {route_change "repair $repair_round" $placed_repair $repair_report} repair]} {
     if {![string match "*routed with * markers*" $repair]} {
       error $repair
     }
