@@ -50,13 +50,32 @@ except = [
 ]
 reason = "the release's netlist edits rename, add and remove these cells and registers; each new register is a clock sink at its siblings' leaves, and no other start cell may move or go"
 
+# The plan of the change, as r40's layout of it counts: 578 cells added
+# (the edits' 466 cells and 80 registers, the 16 renamed registers and the
+# repair's 16 slew buffers), 154 removed (the edits' 138 and the 16 renamed
+# registers under their old names), 7 existing cells resized by the repair
+# (another Vt in place, or grown over the fill east of them), none moved,
+# and 1,224 nets routed again (the edits' touched nets, those of the
+# marker passes and of the repair rounds).
+[[goal]]
+figure = "cells_added"
+max = 578
+
+[[goal]]
+figure = "cells_removed"
+max = 154
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 7
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1224
 
 [[mode]]
 name = "func"
