@@ -50,7 +50,8 @@ $(BUILD)/$(1)_eco12/5_eco12.tcl: $(BUILD)/$(1)_eco12/5_eco12.odb
 # five repairs, three marker passes and the final timing
 $(BUILD)/$(1)_eco12/6_final.stamp: $(BUILD)/$(1)_eco12/5_eco12.odb FORCE
 	$$(call stamp,$$@,$(BUILD)/$(1)_eco12/5_eco12.odb $(BUILD)/$(1)_eco12/5_eco12.tcl \
-	  $(PORT_ECO_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) flow/rpc_top/eco12.tcl $(TOP_ECO12_SCRIPTS) \
+	  $(BUILD)/$(1)_eco12/release_1.1.tsv $(PORT_ECO_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) \
+	  flow/rpc_top/eco12.tcl flow/rpc_top/eco12_blind.tcl $(TOP_ECO12_SCRIPTS) \
 	  $(TOP_BACKEND) $(FLOW_LIB),)
 
 $(BUILD)/$(1)_eco12/6_final.odb: $(BUILD)/$(1)_eco12/6_final.stamp

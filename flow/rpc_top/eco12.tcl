@@ -12,6 +12,7 @@ source flow/rpc_top/views.tcl
 source flow/rpc_top/backend.tcl
 source flow/rpc_top/reports.tcl
 source flow/rpc_top/eco12_lib.tcl
+source flow/rpc_top/eco12_blind.tcl
 set eco_route_rounds 20
 set results $::env(FLOW_RESULTS)
 set start $::env(FLOW_ECO_START)
@@ -70,6 +71,10 @@ if {$repair_round == 0} {
   set marked_report {}
   set marker_passes 0
   set repairs_done 0
+  set blind_spots_mended 0
+}
+if {![info exists blind_spots_mended]} {
+  set blind_spots_mended 0
 }
 set vt_masters [dict create]
 set new_flops [dict get $::edits flops]
@@ -504,7 +509,7 @@ proc next_round {} {
   save_stage $results 6_repair_$next
   write_state $results/6_repair_$next.tcl {edits policy_before policy_before_shift place_time route_time \
     new_cells routed markers differing fill_removed fill_added repair_log vt_swaps repair_time \
-    marked_report marker_passes repairs_done}
+    marked_report marker_passes repairs_done blind_spots_mended}
   puts "eco12: round $repair_round done, round $next follows"
   exit
 }
@@ -534,6 +539,7 @@ if {$marked_report ne {}} {
   lappend repair_log [format "marker pass %d: %d nets routed again, %d markers left" \
     $marker_passes [llength [dict get $moved targets]] [dict get $moved markers]]
   set marked_report [expr {[dict get $moved markers] > 0 ? $next_report : {}}]
+  set blind_spots_mended 0
   if {$marked_report eq {}} {
     check_placement -verbose
     check_supplies
@@ -551,6 +557,7 @@ puts "eco12: round $repair_round: [dict size [dict get $repairs setup]] setup en
   [dict size [dict get $repairs hold]] hold endpoints, [llength [dict get $repairs unrepaired]] misses outside the change"
 if {$misses > 0 && $repairs_done < $repair_rounds && [llength [dict get $repairs unrepaired]] == 0} {
   incr repairs_done
+  set blind_spots_mended 0
   set repair_report $reports/eco_repair_${repair_round}_drc.rpt
   set placed_repair [place_repair "repair $repair_round" make_repairs ECO12_FILL_R${repair_round}_]
   # A round of Vt changes alone leaves every wire as it was and no net to
@@ -594,6 +601,28 @@ if {$misses > 0 && $repairs_done < $repair_rounds && [llength [dict get $repairs
     }
   }
   puts "eco12: repair $repair_round: [dict size $vt_masters] Vt swaps, $lost of them made again"
+  next_round
+}
+# With nothing left to repair, the rows' gaps are filled and the nets over
+# new or wider cells routed again (flow/rpc_top/eco12_blind.tcl), once
+# after the last change of cells, and the next session times the result.
+if {!$blind_spots_mended} {
+  set mended [mend_blind_spots "round $repair_round" $results/release_1.1.tsv ECO12_FILL_G${repair_round}_ \
+    $reports/eco_blind_${repair_round}_drc.rpt]
+  set routed [lsort -unique [concat $routed [dict get $mended nets]]]
+  foreach inst [[block] getInsts] {
+    if {[string match ECO12_FILL_G${repair_round}_* [$inst getName]]} {
+      incr fill_added
+    }
+  }
+  lappend repair_log [format "round %d: %d runs of empty sites filled, %d nets over new or wider cells routed again, %d markers" \
+    $repair_round [dict get $mended filled] [llength [dict get $mended nets]] [dict get $mended markers]]
+  if {[dict get $mended markers] > 0} {
+    set marked_report $reports/eco_blind_${repair_round}_drc.rpt
+  } else {
+    check_supplies
+  }
+  set blind_spots_mended 1
   next_round
 }
 incr repair_time [expr {[clock seconds] - $stage_start}]
