@@ -55,8 +55,8 @@ reason = "the release's netlist edits rename, add and remove these cells and reg
 # repair's 16 slew buffers), 154 removed (the edits' 138 and the 16 renamed
 # registers under their old names), 7 existing cells resized by the repair
 # (another Vt in place, or grown over the fill east of them), none moved,
-# and 1,224 nets routed again (the edits' touched nets, those of the
-# marker passes and of the repair rounds).
+# and 1,227 nets routed again (the edits' touched nets, those of the
+# marker passes, the repair rounds and the nets over new cells).
 [[goal]]
 figure = "cells_added"
 max = 578
@@ -75,7 +75,7 @@ max = 7
 
 [[goal]]
 figure = "nets_rerouted"
-max = 1224
+max = 1227
 
 [[mode]]
 name = "func"
