@@ -578,3 +578,13 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - A: 5 (routing, round 14)
      -
      - source-MAC matches rebuilt for their inputs' arrival (the latest term passes one gate); A's first routing pass at 5 violations from its eighth round; no repair round yet
+   * - `r40 <r40_eco12_layout.rst>`_
+     - rpc_top, rpc_top_b
+     - release 1.2 ECO routed, repaired and mended; sign-off
+     - A: +10.3 (through the change)
+     -
+     - A: +13.0 (through the change)
+     -
+     - A: 0, B: 0 (routing)
+     -
+     - both route clean once a marker with no new cell beside it routes its nets on new guides; A's change meets timing in two repairs; its first sign-off failed lvs on an n-well island and three held wires over new cells, now mended by the repair stage

@@ -70,6 +70,58 @@ leave every wire as it was. The router then stopped on a route of no net
 again by hand from its saved database; round 2 read no miss and wrote the
 final reports.
 
+What the router does not check
+------------------------------
+
+The first sign-off runs of that layout (``--record`` and ``--release``,
+stopped once this was read) failed ``lvs`` on two items:
+
+.. code-block:: text
+
+   FAIL  lvs          5 of 7 items passed, 785 s
+         fail wells: 1 n-wells reach no tap (fill every row): 328.563,78.84 um
+         fail shorts: 3 shorts: _01304_ to eco12_p2_e1s1_0_y to g_policy[2].u_policy.head[79],
+           _04065_ to eco12_p2_smac2_t2_y, net9583 to the inside of g_policy[1].u_policy.entry[3][88]_reg
+
+- Wells: the edits destroy 138 cells and left their sites empty. In rows
+  290 and 291 (y 78.57 to 79.11 um) removed cells had stood one above the
+  other at x 325.458 to 325.836 um and 331.290 to 331.506 um, so the
+  n-well that the two rows share was cut twice (the GDS's layer 1/0 there:
+  317.628-325.458, 325.836-331.290 and 331.506-341.712 um), and its middle
+  piece holds no tap cell. In the release 1.1 database the four cells
+  ``_60015_``, ``_60024_``, ``_58239_`` and ``rebuffer13132`` stand there.
+- Shorts: every net that a pass does not route is held as fixed special
+  wiring, and the router checks no fixed shape against another, so a held
+  wire over a new cell's pin or internal metal shows no marker. The stage's
+  own search (below) found the three nets on M2: ``_04065_`` over the
+  output pin of ``eco12_p2_smac2_last`` (a NOR3x2 after the repair),
+  ``net9583`` over the internal M2 of the new flop
+  ``g_policy[1].u_policy.entry[3][88]_reg``, and
+  ``g_policy[2].u_policy.head[79]`` over the D pin of the new flop
+  ``g_policy[2].u_policy.entry[1][87]_reg``.
+
+Change (``a0f73dc``, ``flow/rpc_top/eco12_blind.tcl``): the round that
+finds nothing to repair fills every run of empty sites in every row (the
+row's orientation, the Vt of the cell west of it) and routes again every
+net with a wire or via on M1, V1 or M2 over a shape of a cell that is new or
+has a wider footprint than in release 1.1's netlist (other than a pin of
+the same net), with new guides, then checks that none is left and hands
+over to a session that times the result. Run on revision A's layout in a
+scratch session first, it found the same three nets and 130 runs of empty
+sites (984 sites). Round 2 ran again by hand from its saved database:
+130 runs filled, the 3 nets routed again with 0 markers and no other wire
+changed; round 3 read no miss.
+
+.. code-block:: text
+
+   nets routed again: 1227
+   repairs: ...; round 2: 130 runs of empty sites filled, 3 nets over new or
+     wider cells routed again, 0 markers
+   worst through the change, func mode: setup 10.3 ps at SS, hold 13.0 ps at FF
+   worst through the change, shift mode: setup 9067.3 ps at SS, hold 13.0 ps at FF
+   misses left: 0
+   run time: 2110 s placing, 4356 s routing, 2757 s timing and repairing in 4 rounds
+
 .. code-block:: text
 
    cells added: 562 ... cells removed: 138 ... fill cells removed: 2811
@@ -88,8 +140,8 @@ final reports.
    misses left: 0
    run time: 2110 s placing, 4356 s routing, 2228 s timing and repairing in 3 rounds
 
-(``reports/eco_summary.txt``; the policy rows give SS setup / FF hold
-before and after the change.) The stage's own count of cells added (562)
+(``reports/eco_summary.txt`` of round 2 before the change below; the
+policy rows give SS setup / FF hold before and after the change.) The stage's own count of cells added (562)
 leaves out the 16 renamed registers that the sign-off's frozen check
 counts.
 
@@ -126,7 +178,7 @@ database, which are now the goals of ``signoff/rpc_top_eco12.toml``:
 
 .. code-block:: text
 
-   cells_added 578, cells_removed 154, cells_resized 7, cells_moved 0, nets_rerouted 1224
+   cells_added 578, cells_removed 154, cells_resized 7, cells_moved 0, nets_rerouted 1227
 
 Releases 1.0 and 1.1 in this build
 ----------------------------------

@@ -34,31 +34,34 @@ Closed: the interface specification's edges, the RTL patch, the bench run
 split-read fault of both release 1.2 configurations, and the netlist edits
 of both revisions, equal by simulation to the patched RTL's synthesis (r36).
 
-Open: the layout stage of both revisions. It runs in three stages, each
-writing its database and a state file for the next: placement of the new
-cells on fill (`5_eco12_placed`), routing of the touched nets with every
-other wire held (`5_eco12`, one pass a session; a pass that leaves markers
-moves the new cells beside them), and extraction with timing repair
-(`6_final`, one resizer round a session, on the change's nets only; a round
-whose routing leaves markers is followed by a pass that moves the new cells
-beside them). In r38 both revisions routed clean, and revision A's repair
-stopped at -30 ps at SS on a path bound by logic depth: three OR levels in
-a chain after the latest source-MAC compare result, copied from the glue's
-synthesis, which takes every input as arriving at once. Since commit
-`51cb996` the netlist edits rebuild each source-MAC match for the arrival
-of its inputs (the latest term passes one gate) and stay equal by
-simulation to the patched RTL's synthesis (r39). r39 started on a replaced
-host with no build folder, so releases 1.0 and 1.1 were built again from a
-clean checkout before the release 1.2 stages could run (the partition
-signed off again, and revision A's final netlist came out with release
-1.0's checksum); in it, revision A's placement of the rebuilt change took
-544 cells, and its first routing pass stood at 5 violations from its
-eighth round on, with no repair round run yet. No release 1.2 database has
-passed the stage yet. Still open after it: the
-goals of the `[frozen]` tables in `signoff/rpc_top_eco12.toml` and
-`signoff/rpc_top_b_eco12.toml`, their sign-off and release runs, the
-project's checks on the release 1.2 layouts, the release 1.2 hand-off, and
-`make signoff` of all three releases from a clean checkout.
+The layout stage of both revisions runs in three stages, each writing its
+database and a state file for the next: placement of the new cells on fill
+(`5_eco12_placed`), routing of the touched nets with every other wire held
+(`5_eco12`, one pass a session; a pass that leaves markers moves the new
+cells beside them, and gives the nets of a marker with no new cell beside
+it new guides), and extraction with timing repair (`6_final`, one resizer
+round a session, on the change's nets only). The round that finds nothing
+left to repair fills every empty site of the rows and routes again each net
+over a new or wider cell's shapes, which the router does not check while it
+holds the other nets, and the next session times the result.
+
+In r40 both revisions routed without a marker. Revision A's change meets
+its timing: worst through the change +10.3 ps setup at SS and +13.0 ps hold
+at FF, no miss left, 578 cells added, 154 removed, 7 resized, none moved,
+1,227 nets routed again (its `[frozen]` check passes with these as goals).
+Its first sign-off runs failed `lvs` on an n-well island left by removed
+cells and three held wires over new cells; both are mended by the repair
+stage since commit `a0f73dc`, and revision A's layout was made again from
+its saved round. Revision A's routing and repair stages were resumed by
+hand from saved databases after each change to them, so its layout is not
+the one that a build from a clean checkout would make (r40 says where it
+differs).
+
+Open: SIGNOFF PASS with `--record` and the release runs of both revisions
+on the mended layouts, revision B's goals, the project's checks on the
+release 1.2 layouts, the release 1.2 hand-off, and `make signoff` of all
+three releases from a clean checkout (r39's build was resumed in r40: its
+release 1.0 tops signed off again, SIGNOFF PASS with 31 and 32 checks).
 
 r34, `make -j3 signoff` from a clean checkout of `2a278f2` on a new host,
 signed off every level and revision of releases 1.0 and 1.1 again (SIGNOFF
