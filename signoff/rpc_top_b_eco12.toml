@@ -50,13 +50,32 @@ except = [
 ]
 reason = "the release's netlist edits rename, add and remove these cells and registers; each new register is a clock sink at its siblings' leaves, and no other start cell may move or go"
 
+# The plan of the change, as r40's layout of it counts: 593 cells added
+# (the edits' 478 cells and 80 registers, the 16 renamed registers and the
+# repair's 19 slew buffers), 154 removed (the edits' 138 and the 16 renamed
+# registers under their old names), 62 existing cells resized by the repair
+# (another Vt in place, or grown over the fill east of them), none moved,
+# and 1,317 nets routed again (the edits' touched nets, those of the
+# marker passes, the repair rounds and the nets over new cells).
+[[goal]]
+figure = "cells_added"
+max = 593
+
+[[goal]]
+figure = "cells_removed"
+max = 154
+
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 62
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1317
 
 [[mode]]
 name = "func"
