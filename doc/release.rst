@@ -7,6 +7,76 @@ the items that stand open in ``signoff/pending`` with their reasons, and the
 known limits of the figures. Each figure names the run that made it; the
 runs are recorded in ``runs/``.
 
+Release 1.2
+-----------
+
+Release 1.2 makes every lookup use each flag word and each mirror rule
+register (``MIRROR_CTRL``, ``MIRROR_MATCH``, ``MIRROR_MAC_LO``,
+``MIRROR_MAC_HI``) as it stood at one edge (*Interface of the receive pool
+classifier*, section Timing of table contents). Release 1.1's policy unit
+took a VLAN or source-MAC rule's enable and kind when the lookup entered its
+buffer and the rule's destination at E7, so a ``MIRROR_CTRL`` write between
+the two could copy a frame to a pool that neither value of the register
+names. In release 1.2 the buffer keeps each rule's raw VLAN ID and
+source-MAC compares, and each rule register is applied whole at E7.
+Latency (8 cycles) and issue rate (one descriptor every 3 cycles) stay as
+they were (bench figures of the patched design, r35).
+
+The change is an ECO on release 1.1's final databases of both revisions of
+the top; the partition is release 1.1's. The RTL and testbench changes are
+patches in ``eco/1.2/``, applied after release 1.1's to a copy
+(``make eco12-sources``). ``scripts/eco12_edits.py`` turns the patched
+synthesis into netlist edits on each revision's release 1.1 netlist, and
+three scripted stages place the new cells on fill, route the touched nets
+with every other wire held, and time and repair the change, writing only
+``build/rpc_top_eco12`` and ``build/rpc_top_b_eco12``. ``make
+signoff-eco12`` runs them, and ``make signoff`` runs it after release 1.1.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r40)
+     - ``rpc_top`` (revision A)
+     - ``rpc_top_b`` (revision B)
+   * - cells and registers added by the edits
+     - 466 and 80
+     - 478 and 80
+   * - cells removed, registers renamed
+     - 138, 16
+     - 138, 16
+   * - kept by ``[frozen]``
+     - placement, clock tree, pins, outline
+     - placement, clock tree, pins, outline
+   * - cells added, removed, resized, moved (goals: at most these)
+     - 578, 154, 7, 0
+     - 593, 154, 62, 0
+   * - nets routed again (goal: at most this)
+     - 1,227
+     - 1,317
+   * - worst through the change: setup at SS, hold at FF
+     - +10.3 ps, +13.0 ps
+     - +6.8 ps, +4.3 ps
+
+The frozen check counts the 16 renamed registers among the cells added and
+removed, and the repair's slew buffers (16 and 19) among those added. The
+nets routed again include those of markers with no new cell beside them
+(one net of revision A, up to four of B, that the edits do not touch) and
+the nets that held wires over new cells (3 on A, 39 on B).
+
+Status
+~~~~~~
+
+No release 1.2 configuration is signed off yet. The project's checks on
+both revisions pass but for the floorplan check's west strip row (57 and
+68, as in releases 1.0 and 1.1); revision B's release run fails on 5 slow
+pins and one M2 spacing fault, and revision A's runs were stopped by the
+host's memory before their verdict (r40). The release 1.2 hand-off
+(``make handoff-eco12``, manifest ``doc/handoff_manifest_1.2.tsv``) is not
+built.
+
 Release 1.1
 -----------
 

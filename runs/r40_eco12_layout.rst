@@ -200,4 +200,81 @@ Weaknesses
 - A marker with no new cell beside it routes a held net again, so the
   change rewires one net (revision A) and up to four (revision B) that the
   edits do not touch; the goals count them.
-- The repair gives existing cells SLVT masters (4 on revision A).
+- The repair gives existing cells SLVT masters (4 on revision A); the
+  SLVT share stays within its limit (8.7% and 8.9%).
+- The mending round searches M1, V1 and M2 only, and for overlaps, not
+  spacing; revision B's sign-off found an M2 spacing fault that it did not.
+- The timing of nets that the mending round routes again is read only
+  through the change's paths by the stage; the sign-off found 5 slow pins
+  on revision B.
+
+Revision B's last round and goals
+---------------------------------
+
+Round 2 of revision B (run again by hand from its saved database with the
+mending change) filled 129 runs of empty sites (977 sites) and routed again
+39 nets over new or wider cells: 0 markers, no other wire changed, none
+left over a cell; round 3 read no miss. Worst through the change: setup
++6.8 ps at SS, hold +4.3 ps at FF. Its frozen check passes; its figures,
+now the goals of ``signoff/rpc_top_b_eco12.toml``:
+
+.. code-block:: text
+
+   cells_added 593, cells_removed 154, cells_resized 62, cells_moved 0, nets_rerouted 1317
+
+Sign-off of the mended layouts (as far as it ran)
+-------------------------------------------------
+
+The four runs (``--record`` and ``--release`` on each revision, 4 jobs
+each) ran beside the project's checks, the 1.0/1.1 sign-off steps of the
+resumed build and a CI run. The kernel's out-of-memory killer stopped three
+of them (revision A's both and revision B's ``--record``; the host has 48 GB
+and the runs took 6 to 9 GB each), so they printed no verdict; only
+revision B's release run was still going when this record was written
+(07:50). Too many runs side by side: the next session runs them two at a
+time. What they had printed:
+
+.. code-block:: text
+
+   rpc_top_eco12 --release: PASS lock, size, structure, crossings, design,
+     frozen, placement, equiv, parasitics, electrical, slack, corners,
+     lvs (7 of 7), coverage; then killed (out of memory)
+   rpc_top_eco12 --record: PASS lock, size, structure, design, crossings;
+     then killed (out of memory)
+   rpc_top_b_eco12 --release:
+   FAIL  electrical   11 of 13 items passed, 1669 s
+         fail slew/func/SS: 5 pins over; worst _39049_/B 0.3226 ns (at most 0.32),
+           bc_accept[53]_reg/SI 0.3224 ns (at most 0.32)
+         fail slew/shift/SS: 5 pins over; ...
+   FAIL  routing      5 of 7 items passed, 2990 s
+         fail rules/Lef58EolKeepOut/M2: 3 ... clknet_leaf_173_clk_regs and scan_en_leaf_100_net at 328.311 21.816 um
+         fail rules/Metal_Spacing/M2: 1 ... clknet_leaf_173_clk_regs and scan_en_leaf_100_net at 328.311 21.825 um
+
+So revision A's lvs passes on the mended layout, and revision B is not
+signed off: 5 pins 2.4 to 2.6 ps over the 320 ps slew limit at SS and an
+M2 end-of-line and spacing fault between a clock leaf net and a scan-enable
+leaf net. Neither fault has been traced to its cause in this run; both nets
+of the routing fault and the slow pins' nets were not compared with the 39
+nets that the mending round routed again.
+
+Project checks on the release 1.2 layouts
+-----------------------------------------
+
+``make -k checks-eco12`` on the mended layouts of both revisions:
+
+.. code-block:: text
+
+   SCAN PASS (rpc_top: 6099 of 6099 scan flops on chains), SCAN PASS (revision B)
+   XCHECK PASS
+   slvt: rpc_top: SLVT share 8.7% ok; rpc_top_b: SLVT share 8.9% ok; rpc_port: 13.6% ok
+   flat: A: SS setup +12.7 ps, SS hold +17.3 ps, FF setup +209.6 ps, FF hold +3.4 ps
+   flat: B: SS setup +11.0 ps, SS hold +12.6 ps, FF setup +207.4 ps, FF hold +3.3 ps
+   clocks: PASS (A: clk 335.2 ps, axi_clk 332.8 ps, port registers within 28.4 ps;
+                 B: clk 332.6 ps, axi_clk 340.0 ps, port registers within 32.1 ps)
+   check_floorplan: west strip buffers: FAIL (57) on A, FAIL (68) on B (the pending row)
+   compare_pins: PASS; match_partitions: PASS
+
+Not done in this run: the record and release runs' verdicts, revision B's
+slew and M2 faults, the release 1.2 hand-off, release notes figures from
+sign-off, and the 1.0/1.1 sign-off steps of the resumed build after its
+second step.

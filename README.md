@@ -16,6 +16,8 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 ## Release 1.2 (in progress)
 
+![rpc_top release 1.2, the region of the change (r40)](runs/images/rpc_top_eco12_region_r40.png)
+
 Release 1.2 makes every lookup use each flag word and each mirror rule
 register as it stood at one edge (*Interface of the receive pool
 classifier*, section Timing of table contents). Release 1.1's policy unit
@@ -57,11 +59,27 @@ hand from saved databases after each change to them, so its layout is not
 the one that a build from a clean checkout would make (r40 says where it
 differs).
 
-Open: SIGNOFF PASS with `--record` and the release runs of both revisions
-on the mended layouts, revision B's goals, the project's checks on the
-release 1.2 layouts, the release 1.2 hand-off, and `make signoff` of all
-three releases from a clean checkout (r39's build was resumed in r40: its
-release 1.0 tops signed off again, SIGNOFF PASS with 31 and 32 checks).
+Revision B's change meets its timing through the change (+6.8 ps setup,
++4.3 ps hold; 593 cells added, 154 removed, 62 resized, none moved, 1,317
+nets routed again, its goals). The project's checks on both mended layouts
+(r40, `make -k checks-eco12`): scan shift, four-state simulation, SLVT share
+(8.7% and 8.9%), flat timing at SS and FF (A: +12.7/+17.3 ps and
++209.6/+3.4 ps; B: +11.0/+12.6 ps and +207.4/+3.3 ps), the clock report,
+revision B's pin and partition comparisons pass; the floorplan check fails
+on the west strip row alone (57 and 68), as in releases 1.0 and 1.1.
+
+Open: no release 1.2 configuration is signed off. In r40 revision A's
+release run had passed every check it reached (lvs, slack, electrical,
+equiv and frozen among them) when the out-of-memory killer stopped it, as
+it did the two `--record` runs; revision B's release run fails
+`electrical` (5 pins up to 2.6 ps over the 320 ps slew limit at SS) and
+`routing` (an M2 end-of-line and spacing fault between a clock leaf net and
+a scan-enable leaf net at x 328.3, y 21.8 um), neither traced yet. Also
+open: the release 1.2 hand-off and release notes figures, and `make
+signoff` of all three releases from a clean checkout (r39's build was
+resumed in r40: its release 1.0 tops signed off again, SIGNOFF PASS with 31
+and 32 checks). Figures of this section are r40's, from commit `a0f73dc`'s
+flow.
 
 r34, `make -j3 signoff` from a clean checkout of `2a278f2` on a new host,
 signed off every level and revision of releases 1.0 and 1.1 again (SIGNOFF
