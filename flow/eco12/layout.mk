@@ -47,7 +47,8 @@ $(BUILD)/$(1)_eco12/5_eco12.odb: $(BUILD)/$(1)_eco12/5_eco12.stamp
 $(BUILD)/$(1)_eco12/5_eco12.tcl: $(BUILD)/$(1)_eco12/5_eco12.odb
 
 # third stage: extraction, timing and repair, a session a round: at most
-# five repairs, three marker passes and the final timing
+# five repairs, three marker passes, the rounds that mend the blind spots
+# and check the change, and the final timing
 $(BUILD)/$(1)_eco12/6_final.stamp: $(BUILD)/$(1)_eco12/5_eco12.odb FORCE
 	$$(call stamp,$$@,$(BUILD)/$(1)_eco12/5_eco12.odb $(BUILD)/$(1)_eco12/5_eco12.tcl \
 	  $(BUILD)/$(1)_eco12/release_1.1.tsv $(PORT_ECO_PARTITION_VIEWS) $(TOP_SDC_FILES) $(TOP_SETUP) \
@@ -62,7 +63,7 @@ $(BUILD)/$(1)_eco12/6_final.odb: $(BUILD)/$(1)_eco12/6_final.stamp
 	  FLOW_RESULTS=$(BUILD)/$(1)_eco12 FLOW_SDC=$(TOP_SDC) FLOW_VIEWS=$(PORT_ECO_VIEW_DIR) FLOW_ECO_START=$(BUILD)/$(1)_eco \
 	    FLOW_ECO_ROUND=$$$$round $(OPENROAD) flow/rpc_top/eco12.tcl 2>&1 | tee $(BUILD)/$(1)_eco12/logs/6_final_$$$$round.log; \
 	  round=$$$$((round + 1)); \
-	  if [ $$$$round -gt 8 ]; then echo "eco12: no repair round wrote repair_done"; exit 1; fi; \
+	  if [ $$$$round -gt 12 ]; then echo "eco12: no repair round wrote repair_done"; exit 1; fi; \
 	done
 
 $(BUILD)/$(1)_eco12/6_final.def $(BUILD)/$(1)_eco12/6_final.v $(BUILD)/$(1)_eco12/6_final.spef: $(BUILD)/$(1)_eco12/6_final.odb

@@ -72,9 +72,13 @@ if {$repair_round == 0} {
   set marker_passes 0
   set repairs_done 0
   set blind_spots_mended 0
+  set change_checked 0
 }
 if {![info exists blind_spots_mended]} {
   set blind_spots_mended 0
+}
+if {![info exists change_checked]} {
+  set change_checked 0
 }
 set vt_masters [dict create]
 set new_flops [dict get $::edits flops]
@@ -142,6 +146,51 @@ proc failing_ends {} {
   return $ends
 }
 
+# Return the pins slower than the cells' slew limit less the margin, at SS
+# on the extracted wires, in the mode whose constraints are read, each
+# {pin slew}, in database names. The stage times the paths through the
+# change alone; revision B's first release 1.2 layout (r40) left 5 pins
+# 2.4 to 2.6 ps over the limit at sign-off's SS corner, on no failing path,
+# so every pin of the top is read. The limit is the default_max_transition
+# of the platform's cells; the worst slack that the timer reads against
+# each pin's own limit must agree with what the pins give, or the stage
+# stops.
+set eco_slew_limit 320.0
+set eco_slew_margin 10.0
+proc slow_pins {} {
+  set bar [expr {$::eco_slew_limit - $::eco_slew_margin}]
+  set slow {}
+  set worst 0.0
+  set count 0
+  foreach inst [[block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} {
+        error "eco12: no pin $name in the timing graph"
+      }
+      set slew [get_property $pin slew_max]
+      incr count
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $bar} {
+        lappend slow [list $name $slew]
+      }
+    }
+  }
+  set slack [sta::max_slew_check_slack]
+  if {$slack < 0 && $worst <= $::eco_slew_limit} {
+    error [format "eco12: the timer reads a slew slack of %.1f ps, but no pin is over %.1f ps" \
+      $slack $::eco_slew_limit]
+  }
+  puts [format "eco12: %d pins read, slowest %.1f ps, %d over %.1f ps; worst slew slack %.1f ps" \
+    $count $worst [llength $slow] $bar $slack]
+  return [lsort -real -decreasing -index 1 $slow]
+}
+
 proc database_name {sta_name} {
   return [string map {[ \\[ ] \\]} $sta_name]
 }
@@ -161,6 +210,7 @@ proc plan_repairs {} {
   }
   set setup [dict create]
   set hold [dict create]
+  set electrical [dict create]
   set unrepaired {}
   foreach sdc [list $::env(FLOW_SDC) $::shift_sdc] {
     read_constraints $sdc
@@ -199,9 +249,41 @@ proc plan_repairs {} {
         dict set hold $key $worst
       }
     }
+    # A slow pin's net gives its slow loads to a buffer (make_repairs). The
+    # margin holds on the nets that the change routed; a net that it did
+    # not route kept release 1.1's wires and loads, which passed sign-off,
+    # and counts only over the limit itself.
+    foreach entry [slow_pins] {
+      lassign $entry name slew
+      set split [string last / $name]
+      set inst [[block] findInst [string range $name 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+      if {![dict exists $routed [$net getName]] && $slew <= $::eco_slew_limit} {
+        continue
+      }
+      if {[$net getSigType] ne "SIGNAL"} {
+        lappend unrepaired [format "slew %.1f ps at %s, on a %s net" $slew $name [$net getSigType]]
+        continue
+      }
+      set loads [expr {[dict exists $electrical [$net getName]] ? [dict get $electrical [$net getName]] : {}}]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+        if {[get_property [sta::find_pin $load_name] slew_max] > $::eco_slew_limit - $::eco_slew_split} {
+          lappend loads $load_name
+        }
+      }
+      if {[llength $loads] == 0} {
+        lappend unrepaired [format "slew %.1f ps at %s, with no slow load" $slew $name]
+        continue
+      }
+      dict set electrical [$net getName] [lsort -unique $loads]
+    }
   }
   read_constraints $::env(FLOW_SDC)
-  return [dict create setup $setup hold $hold unrepaired $unrepaired]
+  return [dict create setup $setup hold $hold electrical $electrical unrepaired $unrepaired]
 }
 
 # Give a cell another master by building it again under its name with the
@@ -407,9 +489,15 @@ proc grow_in_place {inst old master fill_name prefix} {
 
 # Carry out planned repairs: the resizer for setup, then a chain of hold
 # buffers in front of each endpoint pin, one buffer for each 8 ps missed
-# and one more. Return the edits dict of place_and_route_change.
+# and one more, then a buffer in front of the slow loads of each net with
+# a slow pin, placed on fill between the driver and those loads as every
+# new cell is. The buffer takes each load of the net within
+# eco_slew_split of the limit, so that the driver's load and wire shrink.
+# Return the edits dict of place_and_route_change.
 set hold_buffer BUFx2_ASAP7_75t_R
 set hold_buffer_delay 8.0
+set slew_buffer BUFx4_ASAP7_75t_R
+set eco_slew_split 40.0
 proc make_repairs {} {
   global repairs repair_round
   set cells {}
@@ -443,6 +531,27 @@ proc make_repairs {} {
     $iterm connect $net
     puts [format "eco12: repair %d: %d hold buffers in front of %s, %.1f ps missed" \
       $repair_round $buffers $key $slack]
+  }
+  set count 0
+  dict for {net_name loads} [dict get $repairs electrical] {
+    set net [[block] findNet $net_name]
+    incr count
+    set name eco12_slew_${repair_round}_$count
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $::slew_buffer] u_$name]
+    set output [odb::dbNet_create [block] $name]
+    $output setSigType SIGNAL
+    foreach key $loads {
+      set split [string last / $key]
+      set iterm [[[block] findInst [string range $key 0 [expr {$split - 1}]]] \
+        findITerm [string range $key [expr {$split + 1}] end]]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lappend cells u_$name
+    puts "eco12: repair $repair_round: $::slew_buffer u_$name in front of [llength $loads] slow loads of $net_name\
+      ([join $loads {, }])"
   }
   lappend ::new_cells {*}$cells
   set ::repair_changes [dict create cells $cells resized $resized in_place $in_place]
@@ -509,7 +618,7 @@ proc next_round {} {
   save_stage $results 6_repair_$next
   write_state $results/6_repair_$next.tcl {edits policy_before policy_before_shift place_time route_time \
     new_cells routed markers differing fill_removed fill_added repair_log vt_swaps repair_time \
-    marked_report marker_passes repairs_done blind_spots_mended}
+    marked_report marker_passes repairs_done blind_spots_mended change_checked}
   puts "eco12: round $repair_round done, round $next follows"
   exit
 }
@@ -540,6 +649,7 @@ if {$marked_report ne {}} {
     $marker_passes [llength [dict get $moved targets]] [dict get $moved markers]]
   set marked_report [expr {[dict get $moved markers] > 0 ? $next_report : {}}]
   set blind_spots_mended 0
+  set change_checked 0
   if {$marked_report eq {}} {
     check_placement -verbose
     check_supplies
@@ -552,12 +662,14 @@ if {$marked_report ne {}} {
 write_and_extract
 set repairs [plan_repairs]
 set misses [expr {[dict size [dict get $repairs setup]] + [dict size [dict get $repairs hold]] \
-  + [llength [dict get $repairs unrepaired]]}]
+  + [dict size [dict get $repairs electrical]] + [llength [dict get $repairs unrepaired]]}]
 puts "eco12: round $repair_round: [dict size [dict get $repairs setup]] setup endpoints,\
-  [dict size [dict get $repairs hold]] hold endpoints, [llength [dict get $repairs unrepaired]] misses outside the change"
+  [dict size [dict get $repairs hold]] hold endpoints, [dict size [dict get $repairs electrical]] nets with slow pins,\
+  [llength [dict get $repairs unrepaired]] misses outside the change"
 if {$misses > 0 && $repairs_done < $repair_rounds && [llength [dict get $repairs unrepaired]] == 0} {
   incr repairs_done
   set blind_spots_mended 0
+  set change_checked 0
   set repair_report $reports/eco_repair_${repair_round}_drc.rpt
   set placed_repair [place_repair "repair $repair_round" make_repairs ECO12_FILL_R${repair_round}_]
   # A round of Vt changes alone leaves every wire as it was and no net to
@@ -578,10 +690,10 @@ if {$misses > 0 && $repairs_done < $repair_rounds && [llength [dict get $repairs
     set repair [dict create touched [dict get $placed_repair touched] markers 0 differing 0 \
       fill_removed [dict get $placed_repair fill_removed] fill_added [dict get $placed_repair fill_added]]
   }
-  lappend repair_log [format "round %d: %d setup endpoints, %d cells added, %d moved to a larger master, %d grown on their sites; %d hold endpoints buffered; %d nets routed again" \
+  lappend repair_log [format "round %d: %d setup endpoints, %d cells added, %d moved to a larger master, %d grown on their sites; %d hold endpoints buffered; %d nets with slow pins buffered; %d nets routed again" \
     $repair_round [dict size [dict get $repairs setup]] [llength [dict get $::repair_changes cells]] \
     [llength [dict get $::repair_changes resized]] [llength [dict get $::repair_changes in_place]] \
-    [dict size [dict get $repairs hold]] \
+    [dict size [dict get $repairs hold]] [dict size [dict get $repairs electrical]] \
     [llength [dict get $repair touched]]]
   incr fill_removed [dict get $repair fill_removed]
   incr markers [dict get $repair markers]
@@ -623,7 +735,22 @@ if {!$blind_spots_mended} {
     check_supplies
   }
   set blind_spots_mended 1
+  set change_checked 0
   next_round
+}
+# Once the blind spots are mended and timed, the router's checker reads the
+# change with every wire as it stands (check_change_routing), once after
+# the last change of wires; a marker that it finds goes to the next round's
+# marker pass, which routes its nets again together.
+if {!$change_checked} {
+  set check_report $reports/eco_check_${repair_round}_drc.rpt
+  set found [check_change_routing "round $repair_round" $routed $new_cells $check_report]
+  lappend repair_log [format "round %d: the router's checker over the change found %d markers" $repair_round $found]
+  set change_checked 1
+  if {$found > 0} {
+    set marked_report $check_report
+    next_round
+  }
 }
 incr repair_time [expr {[clock seconds] - $stage_start}]
 close [open $results/repair_done w]
@@ -694,7 +821,7 @@ foreach {mode before} [list func $policy_before shift $policy_before_shift] {
   }
 }
 puts $channel "misses left: [expr {[llength [dict get $repairs unrepaired]] + [dict size [dict get $repairs setup]] \
-  + [dict size [dict get $repairs hold]]}] [join [dict get $repairs unrepaired] {; }]"
+  + [dict size [dict get $repairs hold]] + [dict size [dict get $repairs electrical]]}] [join [dict get $repairs unrepaired] {; }]"
 puts $channel "run time: $place_time s placing, $route_time s routing, $repair_time s timing and repairing in [expr {$repair_round + 1}] rounds"
 close $channel
 puts [exec cat $reports/eco_summary.txt]
@@ -708,4 +835,11 @@ foreach mode {func shift} {
       error [format "eco12: a path through the change misses by %.1f ps in the %s mode" $worst $mode]
     }
   }
+}
+
+# stop on a pin slower than the slew limit less the margin
+set slow_left [llength [lsearch -all [dict get $repairs unrepaired] "slew *"]]
+incr slow_left [dict size [dict get $repairs electrical]]
+if {$slow_left > 0} {
+  error "eco12: $slow_left slow pins or nets with slow pins left, see misses left in $reports/eco_summary.txt"
 }

@@ -289,3 +289,202 @@ proc mend_blind_spots {label dump fill_prefix drc_report} {
   }
   return [dict create nets $nets markers $markers filled $filled]
 }
+
+# Return the boxes, in database units, of the wire and via shapes of the
+# named nets, each {x1 y1 x2 y2}.
+proc net_wire_boxes {names} {
+  set boxes {}
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+      error "eco12: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          lassign [$shape getViaXY] vx vy
+          lappend boxes [list $vx $vy $vx $vy]
+        } else {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $iterator
+  odb::delete_dbWirePath $path
+  odb::delete_dbWirePathShape $path_shape
+  return $boxes
+}
+
+# Return the markers of a router report, each {type sources box layer}
+# with the box in database units, and stop on a marker that is not read
+# whole.
+proc read_marker_report {report} {
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set markers {}
+  foreach block [lrange [split [regsub -all {(^|\n)violation type:} $text "\u0001"] "\u0001"] 1 end] {
+    if {![regexp {^\s*([^\n]*)\n\s*srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)\s*$} \
+        $block -> type sources x1 y1 x2 y2 layer]} {
+      error "eco12: a marker of $report is not read: [string range $block 0 200]"
+    }
+    lappend markers [list [string trim $type] [string trim $sources] \
+      [list [database_units $x1] [database_units $y1] [database_units $x2] [database_units $y2]] $layer]
+  }
+  if {[llength $markers] != [count_markers $report]} {
+    error "eco12: [count_markers $report] markers in $report, [llength $markers] read"
+  }
+  return $markers
+}
+
+# Run the router's checker over the change with every wire as it stands,
+# and return the number of its markers, which the report lists in the
+# router's format for the next round's marker pass. While the change's
+# nets routed, every other signal net was held as fixed special wiring, a
+# copy of its shapes, and the router checks no fixed shape against another:
+# revision B's first release 1.2 layout (r40) routed with no marker, and
+# the sign-off's checker found an M2 end-of-line keep-out and a spacing
+# fault between two nets of the change, a clock leaf net and a scan-enable
+# leaf net.
+# The checker reads windows of 8 by 8 of its tiles (seven global-routing
+# cells a side) that hold a wire of the nets given or a cell given, a row of
+# adjacent windows at a time. A bare run of the checker also reports
+# markers on the lines between its tiles, which lie on every seventh line
+# of the global-routing grid whatever box it is given: on the partition's
+# routed database (r41), 300 of its 301 markers over the whole die lay within
+# 60 nm of such a line, and the one that did not was the router's own last
+# marker. Markers within 60 nm of a tile line are left out and counted; the
+# report that the next round reads holds the others.
+# Return 1 if the span from low to high, in database units, crosses a tile
+# line or lies within reach of one.
+proc near_tile_line {low high origin tile reach} {
+  set a [expr {$low - $origin}]
+  set b [expr {$high - $origin}]
+  if {$a < 0 || $b < 0} {
+    error "eco12: a marker lies before the grid's origin"
+  }
+  if {$a / $tile != $b / $tile} {
+    return 1
+  }
+  set below [expr {($a / $tile) * $tile}]
+  return [expr {$a - $below <= $reach || $below + $tile - $b <= $reach}]
+}
+
+set eco_check_window_tiles 8
+set eco_check_tile_line_reach 0.06
+proc check_change_routing {label nets cells report} {
+  set grid [[block] getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set step_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set step_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set origin_x [lindex $grid_x 0]
+  set origin_y [lindex $grid_y 0]
+  set tile_x [expr {7 * $step_x}]
+  set tile_y [expr {7 * $step_y}]
+  set window_x [expr {$::eco_check_window_tiles * $tile_x}]
+  set window_y [expr {$::eco_check_window_tiles * $tile_y}]
+  set boxes [net_wire_boxes $nets]
+  foreach name $cells {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco12: $label: no cell $name to check"
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {[llength $boxes] == 0} {
+    error "eco12: $label: nothing to check"
+  }
+  # the windows that the boxes reach, by row
+  set windows [dict create]
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set wy [expr {($y1 - $origin_y) / $window_y}]} {$wy <= ($y2 - $origin_y) / $window_y} {incr wy} {
+      for {set wx [expr {($x1 - $origin_x) / $window_x}]} {$wx <= ($x2 - $origin_x) / $window_x} {incr wx} {
+        dict set windows $wy $wx 1
+      }
+    }
+  }
+  set die [[block] getDieArea]
+  set margin [database_units 0.5]
+  set start [clock seconds]
+  set raw [file rootname $report]_raw.rpt
+  set raw_channel [open $raw w]
+  set seen [dict create]
+  set kept {}
+  set on_lines 0
+  set count 0
+  set reach [database_units $::eco_check_tile_line_reach]
+  set part $report.part
+  dict for {wy row} $windows {
+    set columns [lsort -integer [dict keys $row]]
+    set runs {}
+    foreach wx $columns {
+      if {[llength $runs] > 0 && [lindex $runs end 1] == $wx - 1} {
+        lset runs end 1 $wx
+      } else {
+        lappend runs [list $wx $wx]
+      }
+    }
+    foreach run $runs {
+      lassign $run first last
+      set x1 [expr {max([$die xMin], $origin_x + $first * $window_x - $margin)}]
+      set x2 [expr {min([$die xMax], $origin_x + ($last + 1) * $window_x + $margin)}]
+      set y1 [expr {max([$die yMin], $origin_y + $wy * $window_y - $margin)}]
+      set y2 [expr {min([$die yMax], $origin_y + ($wy + 1) * $window_y + $margin)}]
+      file delete $part
+      drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $part
+      if {![file exists $part]} {
+        error "eco12: $label: the router's checker wrote no report for [microns $x1] [microns $y1]\
+          [microns $x2] [microns $y2] um"
+      }
+      incr count
+      set channel [open $part r]
+      puts -nonewline $raw_channel [read $channel]
+      close $channel
+      foreach marker [read_marker_report $part] {
+        if {[dict exists $seen $marker]} {
+          continue
+        }
+        dict set seen $marker 1
+        lassign [lindex $marker 2] mx1 my1 mx2 my2
+        set near [expr {[near_tile_line $mx1 $mx2 $origin_x $tile_x $reach]
+          || [near_tile_line $my1 $my2 $origin_y $tile_y $reach]}]
+        if {$near} {
+          incr on_lines
+        } else {
+          lappend kept $marker
+        }
+      }
+    }
+  }
+  close $raw_channel
+  file delete $part
+  set channel [open $report w]
+  foreach marker $kept {
+    lassign $marker type sources box layer
+    lassign $box x1 y1 x2 y2
+    puts $channel "violation type: $type"
+    puts $channel "\tsrcs: $sources"
+    puts $channel [format "\tbbox = (%.4f, %.4f) - (%.4f, %.4f) on Layer %s" [microns $x1] [microns $y1] \
+      [microns $x2] [microns $y2] $layer]
+    puts [format "eco12: %s: %s on %s at %.3f %.3f um: %s" $label $type $layer [microns $x1] [microns $y1] $sources]
+  }
+  close $channel
+  puts [format "eco12: %s: the router's checker over %d windows of %.2f um in %d runs (%d nets, %d cells):\
+    %d markers, %d more on its tile lines left out, %d s" $label [expr {[llength [concat {*}[dict values $windows]]] / 2}] \
+    [microns $window_x] $count [llength $nets] [llength $cells] [llength $kept] $on_lines \
+    [expr {[clock seconds] - $start}]]
+  return [llength $kept]
+}
