@@ -28,7 +28,9 @@ patches in ``eco/1.2/``, applied after release 1.1's to a copy
 (``make eco12-sources``). ``scripts/eco12_edits.py`` turns the patched
 synthesis into netlist edits on each revision's release 1.1 netlist, and
 three scripted stages place the new cells on fill, route the touched nets
-with every other wire held, and time and repair the change, writing only
+with every other wire held, and time and repair the change (paths through
+it, and every pin's slew on the extracted wires) and check its wires with
+the router's checker once every wire is given back, writing only
 ``build/rpc_top_eco12`` and ``build/rpc_top_b_eco12``. ``make
 signoff-eco12`` runs them, and ``make signoff`` runs it after release 1.1.
 
@@ -38,7 +40,7 @@ What changes
 .. list-table::
    :header-rows: 1
 
-   * - Figure (r40)
+   * - Figure (r40, flow of ``a0f73dc``)
      - ``rpc_top`` (revision A)
      - ``rpc_top_b`` (revision B)
    * - cells and registers added by the edits
@@ -69,13 +71,16 @@ the nets that held wires over new cells (3 on A, 39 on B).
 Status
 ~~~~~~
 
-No release 1.2 configuration is signed off yet. The project's checks on
-both revisions pass but for the floorplan check's west strip row (57 and
-68, as in releases 1.0 and 1.1); revision B's release run fails on 5 slow
-pins and one M2 spacing fault, and revision A's runs were stopped by the
-host's memory before their verdict (r40). The release 1.2 hand-off
-(``make handoff-eco12``, manifest ``doc/handoff_manifest_1.2.tsv``) is not
-built.
+Release 1.2 is not released. No release 1.2 configuration is signed off,
+and the release 1.2 hand-off (``make handoff-eco12``, manifest
+``doc/handoff_manifest_1.2.tsv``) is not built; the released layouts are
+release 1.1's (hand-off from commit ``28e0c1e``). The table above is r40's
+layouts, which that host's build folder held and which are lost: revision
+B's release run failed on 5 slow pins and one M2 spacing fault, and
+revision A's runs were stopped by the host's memory before their verdict.
+The repair stage reads every pin's slew and runs the router's checker over
+the change since commit ``c62e294`` (r41); no layout of either revision has
+been made with it yet.
 
 Release 1.1
 -----------

@@ -14,7 +14,12 @@ and the 576-bit transmit pass-through. The design holds 24 SRAMs.
 
 ![rpc_top_b routed (r27)](runs/images/rpc_top_b_r27.png)
 
-## Release 1.2 (in progress)
+## Release 1.2 (not released)
+
+Release 1.2 is not released: no release 1.2 layout is signed off. The last
+finished and signed-off layouts are release 1.1's, handed off from commit
+`28e0c1e` ([doc/handoff_manifest_1.1.tsv](doc/handoff_manifest_1.1.tsv));
+they still have the fault that release 1.2 mends.
 
 ![rpc_top release 1.2, the region of the change (r40)](runs/images/rpc_top_eco12_region_r40.png)
 
@@ -27,7 +32,7 @@ between the two could copy a frame to a pool that no value of the register
 names. In release 1.2 the buffer keeps each rule's raw VLAN ID and
 source-MAC compares, and `MIRROR_CTRL` is applied whole at E7. The RTL and
 testbench changes are patches in `eco/1.2/`, applied after release 1.1's,
-and the tops are to be changed on their release 1.1 databases; the partition
+and the tops are changed on their release 1.1 databases; the partition
 does not change.
 
 Closed: the interface specification's edges, the RTL patch, the bench run
@@ -36,50 +41,50 @@ Closed: the interface specification's edges, the RTL patch, the bench run
 split-read fault of both release 1.2 configurations, and the netlist edits
 of both revisions, equal by simulation to the patched RTL's synthesis (r36).
 
-The layout stage of both revisions runs in three stages, each writing its
+The layout of both revisions runs in three stages, each writing its
 database and a state file for the next: placement of the new cells on fill
 (`5_eco12_placed`), routing of the touched nets with every other wire held
 (`5_eco12`, one pass a session; a pass that leaves markers moves the new
 cells beside them, and gives the nets of a marker with no new cell beside
-it new guides), and extraction with timing repair (`6_final`, one resizer
-round a session, on the change's nets only). The round that finds nothing
-left to repair fills every empty site of the rows and routes again each net
-over a new or wider cell's shapes, which the router does not check while it
-holds the other nets, and the next session times the result.
+it new guides), and extraction with timing repair (`6_final`, one round a
+session). Each round times the paths through the change and reads every
+pin of the top against the 320 ps slew limit on the extracted wires; a net
+with a slow pin gives its slow loads to a new buffer. The round that finds
+nothing left to repair fills every empty site of the rows and routes again
+each net over a new or wider cell's shapes, which the router does not check
+while it holds the other nets; once that is timed, the router's checker
+reads the change with every wire as it stands, and its markers go to a
+marker pass.
 
-In r40 both revisions routed without a marker. Revision A's change meets
-its timing: worst through the change +10.3 ps setup at SS and +13.0 ps hold
-at FF, no miss left, 578 cells added, 154 removed, 7 resized, none moved,
-1,227 nets routed again (its `[frozen]` check passes with these as goals).
-Its first sign-off runs failed `lvs` on an n-well island left by removed
-cells and three held wires over new cells; both are mended by the repair
-stage since commit `a0f73dc`, and revision A's layout was made again from
-its saved round. Revision A's routing and repair stages were resumed by
-hand from saved databases after each change to them, so its layout is not
-the one that a build from a clean checkout would make (r40 says where it
-differs).
+Where release 1.2's layouts stand:
 
-Revision B's change meets its timing through the change (+6.8 ps setup,
-+4.3 ps hold; 593 cells added, 154 removed, 62 resized, none moved, 1,317
-nets routed again, its goals). The project's checks on both mended layouts
-(r40, `make -k checks-eco12`): scan shift, four-state simulation, SLVT share
-(8.7% and 8.9%), flat timing at SS and FF (A: +12.7/+17.3 ps and
-+209.6/+3.4 ps; B: +11.0/+12.6 ps and +207.4/+3.3 ps), the clock report,
-revision B's pin and partition comparisons pass; the floorplan check fails
-on the west strip row alone (57 and 68), as in releases 1.0 and 1.1.
+- r40 (flow of `a0f73dc`) laid out both revisions; that host's build folder
+  was lost with it. Its figures: revision A +10.3 ps setup at SS and
+  +13.0 ps hold at FF through the change, 578 cells added, 154 removed,
+  7 resized, none moved, 1,227 nets routed again; revision B +6.8 and
+  +4.3 ps, 593, 154, 62, 0 and 1,317. These are the goals in
+  `signoff/rpc_top_eco12.toml` and `signoff/rpc_top_b_eco12.toml`. r40's
+  revision A was resumed by hand from saved stages; its release run passed
+  every check it reached (lvs, slack, electrical, equiv and frozen among
+  them) before the host's memory stopped it. Revision B's release run
+  failed `electrical` (5 pins up to 2.6 ps over 320 ps at SS) and `routing`
+  (an M2 end-of-line and spacing fault between a clock leaf net and a
+  scan-enable leaf net at x 328.3, y 21.8 um).
+- The repair stage did not read a pin's slew, nor check the wires against
+  each other once the held nets were given back; since commit `c62e294` it
+  does both (r41). Neither of r40's faults was traced to its nets before
+  its databases were lost.
+- r41 rebuilt release 1.0 and 1.1 on a replaced host from a clean checkout
+  (see its record for how far it reached). No release 1.2 layout made by
+  the committed flow exists yet, so none is signed off, and the goals above
+  are r40's, not yet those of such a layout.
 
-Open: no release 1.2 configuration is signed off. In r40 revision A's
-release run had passed every check it reached (lvs, slack, electrical,
-equiv and frozen among them) when the out-of-memory killer stopped it, as
-it did the two `--record` runs; revision B's release run fails
-`electrical` (5 pins up to 2.6 ps over the 320 ps slew limit at SS) and
-`routing` (an M2 end-of-line and spacing fault between a clock leaf net and
-a scan-enable leaf net at x 328.3, y 21.8 um), neither traced yet. Also
-open: the release 1.2 hand-off and release notes figures, and `make
-signoff` of all three releases from a clean checkout (r39's build was
-resumed in r40: its release 1.0 tops signed off again, SIGNOFF PASS with 31
-and 32 checks). Figures of this section are r40's, from commit `a0f73dc`'s
-flow.
+Open: a release 1.2 layout of each revision made by the committed flow,
+its `--record` and release sign-off, the project's checks on it
+(`make checks-eco12`), the release 1.2 hand-off and its manifest, release
+notes figures from those runs, and `make signoff` of releases 1.0, 1.1 and
+1.2 in one go from a clean checkout. Figures of this section are r40's
+(flow of `a0f73dc`) and r41's (commit `c62e294`).
 
 r34, `make -j3 signoff` from a clean checkout of `2a278f2` on a new host,
 signed off every level and revision of releases 1.0 and 1.1 again (SIGNOFF
@@ -358,6 +363,10 @@ make checks-eco handoff-eco                    # the project's checks and the re
 `make signoff-eco` runs these in order, and `make signoff` runs it after
 release 1.0. `make release-eco` runs the release runs of the three release
 1.1 configurations. No release 1.1 stage writes a folder of release 1.0.
+Revision B's release 1.0 database is made only by `make final-rpc_top_b`,
+which runs revision A's flow in a make of its own, so `make eco-rpc_top_b`
+needs that built first (in r41 a make that named it beside revision A's
+targets found no rule for it).
 
 Release 1.2 changes both tops on their release 1.1 final databases:
 
