@@ -588,3 +588,13 @@ use ideal clocks. DRC and overflow are blank until a level is routed.
      - A: 0, B: 0 (routing)
      -
      - both route clean once a marker with no new cell beside it routes its nets on new guides; A's change meets timing in two repairs; its first sign-off failed lvs on an n-well island and three held wires over new cells, now mended by the repair stage
+   * - `r41 <r41_eco12_stage_checks.rst>`_
+     - rpc_port, rpc_top, rpc_top_b
+     - release 1.0 and 1.1 rebuilt on a replaced host (partition signed off); release 1.2 repair stage given slew and router checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - the repair stage reads every pin's slew and runs the router's checker over the change (tile-line markers left out: 300 of 301 on the partition); no release 1.2 layout made yet

@@ -18,6 +18,14 @@ have started. The clone was brought forward to commit ``c62e294`` (the
 change below) before any release 1.2 layout stage ran; no input of a
 release 1.0 or 1.1 stage differs between the two commits.
 
+A CI run of commit ``260b9a5`` (``.ci/run`` on a fresh clone, empty
+HOME) ran beside both revisions' release 1.0 detailed routes from 18:42 and
+passed ("ci: every step passed", 19:23); the kernel's out-of-memory killer
+stopped revision A's detailed route at 19:16 (18.8 GB resident; revision
+B's route held about 18 GB). Revision A's routing stage started again at
+19:26 from its global-routed database. Two detailed routes of the top and
+any other large run do not fit in 48 GB.
+
 Release 1.0 and 1.1 on this host
 --------------------------------
 
@@ -28,6 +36,7 @@ manifest (``0585ed82...``), and its release 1.1 netlist that of release
 .. code-block:: text
 
    SIGNOFF PASS rpc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rpc_port_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
 What the repair stage did not check
 -----------------------------------
