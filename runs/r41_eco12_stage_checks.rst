@@ -38,6 +38,19 @@ manifest (``0585ed82...``), and its release 1.1 netlist that of release
    SIGNOFF PASS rpc_port: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS rpc_port_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
+Where the rebuild stood at landing (20:20)
+------------------------------------------
+
+Both revisions were in their release 1.0 detailed route: revision A in
+its second attempt, round 0 left 17,770 violations as in the first attempt;
+revision B at its fourth round (18,049, 3,500, 2,742 violations after the
+first three), with about 20 GB resident each. No top reached release 1.1
+or any release 1.2 stage, and no top was signed off in this run. The
+stages stop with the session. By r34 (5 h 43 min for releases 1.0 and 1.1
+with their sign-off) and r40 (about 2.5 h of release 1.2 stages for each
+revision, before its sign-off), the whole chain takes more than eight hours
+on this kind of host.
+
 What the repair stage did not check
 -----------------------------------
 

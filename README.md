@@ -74,10 +74,13 @@ Where release 1.2's layouts stand:
   each other once the held nets were given back; since commit `c62e294` it
   does both (r41). Neither of r40's faults was traced to its nets before
   its databases were lost.
-- r41 rebuilt release 1.0 and 1.1 on a replaced host from a clean checkout
-  (see its record for how far it reached). No release 1.2 layout made by
-  the committed flow exists yet, so none is signed off, and the goals above
-  are r40's, not yet those of such a layout.
+- r41 started a rebuild on a replaced host from a clean checkout: the
+  partition's releases 1.0 and 1.1 signed off again (SIGNOFF PASS, 29 and
+  31 checks); both tops were still in their release 1.0 routing when the
+  session ended. No release 1.2 layout made by the committed flow exists
+  yet, so none is signed off, and the goals above are r40's, not yet those
+  of such a layout. The whole chain takes more than eight hours on this
+  kind of host (r34, r40).
 
 Open: a release 1.2 layout of each revision made by the committed flow,
 its `--record` and release sign-off, the project's checks on it
